@@ -1,0 +1,478 @@
+.. ==========================================================================
+.. specification.rst  Milos-ECE block specification
+.. ==========================================================================
+
+=====================================
+Milos-ECE exponent compression engine
+=====================================
+
+1 Design
+========
+
+Milos-ECE compresses the exponents of BF16 tensors on their way to HBM and
+restores them on the way back. One engine serves one HBM3 channel, and the
+accelerator carries 64 of them. The write path takes 4 KiB blocks (2,048
+values, 128 beats of 256 bits) from the fabric, codes each block's exponents
+with a length-limited canonical prefix code built for that block, and sends
+the packed block to the memory controller. The read path takes packed blocks
+from the memory controller and returns the original beats to the fabric. The
+coding is lossless, and a block that coding would not shrink is stored raw.
+
+Each direction sustains one fabric beat per cycle at 1.47 GHz (680 ps), which
+is one block every 128 cycles, while the coded exponents of a block average
+8 bits or less over the window given in section 6.4.
+
+The engine is hardened as one flat level, ``milos_ece``, on ASAP7. It holds 36
+SRAM macros and about 82,000 instances after scan, clock tree, hold repair and
+spare cells. The number of coding lanes in each direction is the parameter
+``LANES``, which is 16.
+
+1.1 Terms
+---------
+
+The following terms are used throughout.
+
+=============== ===========================================================
+Term            Meaning
+=============== ===========================================================
+value           one BF16 number (sign, 8-bit exponent, 7-bit mantissa)
+beat            one 256-bit AXI4-Stream transfer of 16 values
+block           128 beats (2,048 values) on the fabric side, ending on TLAST
+step            one beat of a block, coded or decoded by all lanes together
+lane            one of 16 coders, which handles value position l of each beat
+bin             the symbol of a value's exponent (0 to 63)
+string          the bits that one lane produces for one block
+word            32 bits of a string or of the packed stream
+=============== ===========================================================
+
+2 Data format
+=============
+
+2.1 Values and beats
+--------------------
+
+Value i of a beat (i from 0 to 15) is ``tdata[16i+15:16i]``. Bit 15 of a value
+is its sign, bits 14 to 7 its exponent and bits 6 to 0 its mantissa. The
+sign-mantissa byte of a value is its sign followed by its mantissa (sign in
+bit 7). Value 16s+i of a block is value i of beat s.
+
+2.2 Bins
+--------
+
+The tensor maximum M is an 8-bit register (section 8). The bin of an exponent
+e is found as follows.
+
+======================================== =====================
+Exponent                                 Bin
+======================================== =====================
+e = 0 (zero or subnormal value)          62
+1 <= e <= M and M - e <= 61              M - e (0 to 61)
+any other e                              63 (escape)
+======================================== =====================
+
+Exact zeros, which padding, ReLU and masking make common, therefore get a code
+of their own and never escape. The write path takes M from its configuration
+at the first beat of each block, and the block header carries it.
+
+2.3 Code lengths
+----------------
+
+The code is built from the block's 64 counts c(b), which add up to 2,048.
+Let msb(c) be the index of the highest set bit of c. The length of each bin
+is then set by these rules, applied in order.
+
+1. A bin b from 0 to 62 with c(b) >= 8 gets the length
+   L(b) = max(1, 11 - msb(c(b))). A count of 1,024 or more gets 1 bit, a count
+   from 8 to 15 gets 8 bits, and a block of 2,048 equal exponents gets 1 bit.
+2. A bin b from 0 to 62 with 1 <= c(b) <= 7 is moved into the escape and gets
+   L(b) = 0. A bin with c(b) = 0 also has L(b) = 0.
+3. The escape total E is c(63) plus the counts of every moved bin.
+4. The escape (bin 63) gets L(63) = 0 when E = 0, and otherwise
+   L(63) = min(8, max(1, 11 - msb(E))).
+
+Every used length is then from 1 to 8, and the Kraft sum is at most 1.
+Each coded bin's term 2^-L(b) is at most c(b)/2,048. When E is from 1 to 7,
+the other terms are multiples of 8/2,048 that add up to at most 2,040/2,048,
+which leaves room for the escape's 8-bit code. A length of 0 means the bin has
+no code. A value whose bin has no code is sent as an escape.
+
+2.4 Canonical codes
+-------------------
+
+Codes are canonical. Symbols with a length are taken in order of length and
+then of bin, escape included, and numbered from 0 in that order (the symbol
+index). With n(L) the number of symbols of length L, the first code of each
+length is first(1) = 0 and first(L+1) = 2 (first(L) + n(L)). The k-th symbol of
+length L (k from 0) gets the code first(L) + k, sent most significant bit
+first. The base of a length is the number of symbols with shorter codes.
+
+A value is coded as follows.
+
+=================================== =========================================
+Case                                Bits sent
+=================================== =========================================
+L(bin) > 0                          the code of its bin, L(bin) bits
+L(bin) = 0                          the escape code, L(63) bits, then the
+                                    8-bit exponent, most significant bit first
+=================================== =========================================
+
+A value therefore takes 1 to 16 bits.
+
+2.5 Size sum and the raw-or-coded decision
+------------------------------------------
+
+The size sum S of a block is the sum over coded bins of c(b) L(b), plus
+E (L(63) + 8). It equals the total length of the 16 lane strings. The coded
+block's exponent part (everything but the sign-mantissa words) is at most
+S + 1,744 bits, the bound being made of the table beat (256), the header beat
+(256), the pad bits of 16 strings (16 x 31), the unused third starting words
+(16 x 32) and the pad words (7 x 32).
+
+The size register starts each block at 1,744 and adds S. The block is coded
+when the register is below 16,384, and is otherwise stored raw. A coded block
+therefore has at most 127 beats on the memory side, and a raw one has 128.
+
+2.6 Lane strings and words
+--------------------------
+
+Lane l codes value l of every beat, so at step s it codes value 16s+l. Its
+string is the concatenation of the bits of its 128 values, step 0 first, and
+has a length n(l) from 128 to 2,048 bits. The string is cut into W(l) =
+ceil(n(l)/32) words aligned to its end, so the first word starts with
+p(l) = 32 W(l) - n(l) pad bits (0 to 31), which are zero. In each word the
+earliest bit is bit 31.
+
+2.7 The take rule
+-----------------
+
+A decoder lane holds the bits of its string in a buffer. Before step 0 it takes
+words until it holds at least T = 48 bits, which is two words when p(l) <= 16
+and three otherwise. Pad bits are not counted as held. After each step it takes
+one more word when it holds fewer than 48 bits and has words left. The words
+taken before step 0 are the lane's starting words, S(l) of them (2 or 3).
+
+Held bits never exceed 79 after a take, and a value takes at most 16 bits, so
+the lane holds at least 32 bits at the start of every step. Whether a word is
+taken after step s depends only on R(s), the number of bits of the string
+after step s. The lane has U(s) = max(0, floor((R(s) - 48)/32)) words not yet
+taken, and takes one after step s when U(s-1) > U(s). This lets the encoder
+run backward, as section 5 describes.
+
+2.8 The packed stream
+---------------------
+
+The stream that the decoder reads is a sequence of N words w(0) to w(N-1),
+with N a multiple of 8, in this order.
+
+=============== ======== =====================================================
+Words           Count    Content
+=============== ======== =====================================================
+w(0) to w(7)    8        header (section 2.9)
+w(8) to w(55)   48       starting words, three a lane in lane order; word j of
+                         lane l is w(8+3l+j), and the third is zero for a lane
+                         that takes two
+w(56) onward    P        pad words (0 to 7, zero) that make N a multiple of 8
+then            per step for each step s from 0 to 127, its four
+                         sign-mantissa words followed by the words taken after
+                         step s, in lane order
+=============== ======== =====================================================
+
+The four sign-mantissa words of a step hold the 16 sign-mantissa bytes of its
+beat. Byte i is bits 8i+7 to 8i of the 128-bit group, and word k is bits
+32k+31 to 32k of it, so value i lies in word i/4 at byte i mod 4.
+
+2.9 Header
+----------
+
+The header gives the decoder what it needs before step 0. Its fields are these.
+
+========= ========= ==========================================================
+Word      Bits      Field
+========= ========= ==========================================================
+w(0)      7:0       tensor maximum M
+w(0)      18:8      total words T = sum of W(l), the count the lanes take
+w(0)      21:19     pad word count P
+w(0)      31:22     zero
+w(1..6)   all       lane lengths as one 192-bit field F, with n(l) in
+                    F[12l+11:12l] and w(1+k) = F[32k+31:32k]
+w(7)      all       zero
+========= ========= ==========================================================
+
+The starting word count follows from the length, since S(l) is 3 when
+p(l) > 16 and 2 otherwise.
+
+2.10 Memory-side blocks
+-----------------------
+
+A coded block on the memory side has 1 + N/8 beats. Beat 0 carries the 64 code
+lengths, with L(b) in ``tdata[4b+3:4b]``. Beats 1 to N/8 carry the stream in
+reverse word order: word k of beat j (``tdata[32k+31:32k]``) is
+w(N - 1 - 8(j-1) - k). The header is therefore the last beat, with w(0) in its
+word 7, and the first stream beat holds the end of step 127.
+
+A raw block is the 128 original beats. The beat count that TLAST marks tells
+the two apart, because a coded block has at most 127 beats. The smallest coded
+block has 72 beats (N = 568).
+
+2.11 Decoding
+-------------
+
+A decoder lane forms the left-aligned limit of each length,
+lim(L) = (first(L) + n(L)) 2^(8-L), and compares the next 8 bits of its string
+(the window) with all eight at once. The code length is the smallest L for
+which the window is below lim(L), and the symbol index is
+base(L) + floor(window / 2^(8-L)) - first(L). When L(63) > 0 and the first
+L(63) bits of the window equal the escape code, the value takes L(63) + 8
+bits, and its exponent is the 8 bits after the code. Otherwise the symbol
+table maps the index to a bin, and the exponent is M - bin for bins 0 to 61
+and 0 for bin 62.
+
+A window that is at or above lim(8) matches no code, which only a corrupt
+block can give. It is taken as an 8-bit code whose exponent is not specified.
+A lane that has taken all its words reads zeros past the end of its string,
+and a stream that ends early reads as zero words, so every coded block ends
+after 128 steps with 128 fabric beats.
+
+3 Interfaces
+============
+
+Ports, registers and the outcome of every request are given in the Milos-ECE
+interface specification. This section gives the rules that the data path
+depends on.
+
+Every port belongs to one interface, and its prefix names it. The fabric
+streams (``fab_wr_``, ``fab_rd_``) enter and leave at the west edge, the
+memory-controller streams (``mc_wr_``, ``mc_rd_``) at the east edge, and the
+register port (``reg_``) at the west end of the north edge. Both streams of
+each direction carry blocks in order, and a direction never reorders blocks.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+=========== ========= =======================================================
+Clock       Period    Domain
+=========== ========= =======================================================
+clk         680 ps    write path on clk_wr, read path on clk_rd, wake logic,
+                      port valid registers and configuration copies ungated
+reg_clk     4.0 ns    register port and its side of the crossings
+both        10 ns     scan shift (mode shift)
+=========== ========= =======================================================
+
+Each direction runs on its own branch of clk, stopped by a root clock gate next
+to the clock pin. The branches are clk_wr and clk_rd. The SRAM clock pins are
+on taps of ungated clk, and each SRAM's chip enable selects its cycles.
+
+4.2 Modes
+---------
+
+The modes are func and shift. In shift, scan_en and test_mode are 1, every
+clock gate passes its clock through its test enable, and both clocks run at
+10 ns. In func both are 0.
+
+4.3 Resets
+----------
+
+The resets rst_n and reg_rst_n are asynchronous inputs, active low. Each is
+synchronized into its own domain, on both edges, by a two-stage synchronizer
+without asynchronous reset. All other registers reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. Every output that refuses or
+offers a transfer (the four tready and tvalid outputs of the streams and
+reg_ack) is a register, so it changes only on a clock edge.
+
+The synchronized reset acts in two steps. In the first cycle it clears the
+handshake output registers, and one cycle later it resets the logic behind
+them, through a registered reset tree. Both root clock gates are held open
+while the synchronized rst_n is active and for eight cycles after it, so that
+the synchronous reset reaches every gated register.
+
+The minimum lengths below cover the synchronizer, the two steps, the reset
+tree and the crossings.
+
+=========== ============================== ====================================
+Reset       Minimum low time               Cleared
+=========== ============================== ====================================
+rst_n       32 clk cycles (21.8 ns)        both paths, wake logic, core side of
+                                           both crossings, core counters
+reg_rst_n   8 reg_clk cycles (32 ns)       every register, register side of
+                                           both crossings
+=========== ============================== ====================================
+
+4.4 A reset of one domain alone
+-------------------------------
+
+While rst_n is active, every stream port refuses transfers (tready and tvalid
+low). Blocks in flight in either direction are dropped, and a block that was
+being sent on mc_wr or fab_rd ends without TLAST. Each neighbour must drop its
+partial block when the engine's rst_n is asserted and restart at the first beat
+of a block. The engine itself drops a misframed block on either input
+(section 5.5 and section 6.5), so it realigns at the next TLAST if a neighbour
+does not. When rst_n ends, the core waits for one complete configuration
+transfer from the register domain before it accepts a first beat, so a reset of
+clk alone leaves both domains in step. Its counters restart at zero.
+
+While reg_rst_n is active, reg_ack stays low and the port accepts no request.
+Every register returns to its reset value. The core keeps its last
+configuration until the first configuration transfer after the reset ends,
+which carries the reset values, so each direction stops at its next block
+boundary until software enables it again. The held data of the crossing is not
+reset, and it changes only after the core side has seen the request fall, so a
+reset in the middle of a transfer cannot tear the value that the core takes.
+
+5 Write path
+============
+
+5.1 Pipeline
+------------
+
+The write path works on three blocks at once, each in its own staging slot of
+four 128x64 RAMs (two for the exponent plane, two for the sign-mantissa
+plane). A block passes through three stages of 128 cycles.
+
+=========== ===================================================================
+Stage       Work
+=========== ===================================================================
+T0 ingest   writes beat s to row s of its slot, computes 16 bins a cycle and
+            counts them into 64 histogram bins
+T1 build    computes lengths, canonical codes and the size sum in one pass over
+            the 64 bins, writes each bin's entry into the next-block half of all
+            16 lane tables from one shared set of write registers, then decides
+            raw or coded
+T2 encode   reads the slot from row 127 down to row 0, each lane looks its bin
+            up in its own table and puts the code in front of its string, and
+            the emitter sends the table beat, the reversed stream and the header
+=========== ===================================================================
+
+A raw block is sent from its slot in forward order in T2.
+
+5.2 Backward encoding
+---------------------
+
+Encoding runs backward, from step 127 to step 0, so that every word is complete
+when the stream needs it. Each lane keeps an accumulator of the front of its
+string. At each step it puts the step's code in front of the accumulator, and
+when the accumulator then holds 80 bits or more it emits its last 32 bits as a
+word. By section 2.7, a word emitted while processing step s is exactly the
+word that the decoder takes after step s, so no reorder buffer is needed. The
+48 to 79 bits left after step 0 are the lane's starting words, with the pad in
+front.
+
+The emitter collects the words of each step in reverse lane order and puts the
+step's four sign-mantissa words (word 3 first) after them. This is the stream
+in reverse word order, which section 2.10 packs eight words a beat. After step
+0 it adds the pad words, the starting words in reverse order and the header.
+Its output FIFO absorbs steps with more than four taken words and the 56 to 63
+words at a block's end, while the next block's first steps are encoded.
+
+5.3 Lane tables
+---------------
+
+Each lane has its own 64x64 register file, whose address is the bin. The two
+32-bit halves hold the tables of the current and the next block, and the halves
+alternate from block to block. T1 writes the next half with masked writes while
+T2 reads the current one. T1 starts writing a half only after the T2 pipeline
+that read that half has drained, which a table written for the block after next
+could otherwise overwrite while its last lookups are in flight.
+
+5.4 Throughput
+--------------
+
+Each stage takes 128 cycles, so a block enters every 128 cycles while the
+memory-controller stream takes a beat a cycle. A coded block has at most 127
+beats and the table beat, so the memory side keeps up.
+
+5.5 Framing
+-----------
+
+A write block is the beats up to and including TLAST. A block of exactly 128
+beats is coded or stored raw. A block whose TLAST comes early, or that has no
+TLAST on beat 128, is dropped whole, the beats after beat 128 are dropped up to
+and including TLAST, and the sticky error WR_FRAME is set. The next beat then
+starts a new block.
+
+6 Read path
+===========
+
+6.1 Pipeline
+------------
+
+The read path receives a block into one of two staging slots of four 128x64
+RAMs each, one beat a row, while it decodes the block in the other. It keeps
+the table beat when it arrives and builds the decode tables from it. It
+captures the header and starting words from the block's last seven beats as
+they arrive, so decoding can start in the cycle after the last beat. Captured
+tables and starting words are held for each slot.
+
+A slot is free once the reader has read its last needed row, and mc_rd_tready
+is low unless a slot is free, so a new block never overwrites one that is still
+being read. The captured tables and starting words are kept for each slot until
+that slot's block has started decoding.
+
+6.2 Decode
+----------
+
+The stream reader reads the slot backward, eight words a cycle, starting at the
+row after the starting words. Each of the 16 decode lanes decodes one symbol a
+step from its private bit buffer. The code limits (first code, count and base
+of each length), the escape code and the symbol table are held in flops, one
+copy for each group of four lanes, and loaded for the next block while the
+current one is decoded. The refill unit hands up to four words a cycle to the
+lanes that asked for one, in lane order. All lanes stall together when any lane
+holds fewer bits than its next symbol may need. The output stage joins the 16
+exponents with the step's sign-mantissa bytes into one fabric beat.
+
+A raw block is sent from its slot in forward order.
+
+6.3 Word count
+--------------
+
+At the end of each coded block the decoder registers the number of words its
+lanes took, together with that block's header total T, and the pair can be read
+at the register port. The two are equal for a well-formed block.
+
+6.4 Sustained rate
+------------------
+
+Four refill words and the eight-word reader carry exactly 8 bits a value, so the
+read path sustains a beat a cycle while the coded exponents average 8 bits or
+less. Only runs of escapes can be denser. The cycle model of section 10 gives
+the window over which the average must hold and the stall for denser runs.
+
+6.5 Framing
+-----------
+
+A block of more than 128 beats is cut at 128 and sent as a raw block, the rest
+is dropped up to and including TLAST, and the sticky error RD_FRAME is set. A
+block of fewer than 72 beats cannot be coded, and is dropped whole with RD_FRAME
+set. A coded block whose contents are corrupt still ends after 128 steps.
+
+7 Memories
+==========
+
+All 36 macros are ASAP7 fake SRAMs with typical-only timing. Their outputs are
+registered before any logic, and their inputs come from registers placed at
+their pins.
+
+=========================== ====================== ===== ====================
+Use                         Macro                  Count Access each cycle
+=========================== ====================== ===== ====================
+write staging, 3 slots of 4 fakeram7_128x64        12    one slot written,
+                                                         one slot read
+read staging, 2 slots of 4  fakeram7_128x64        8     one slot written,
+                                                         one slot read
+lane code tables            fakeregfile_64x64      16    one read, one masked
+                                                         write
+=========================== ====================== ===== ====================
+
+8 Register port
+===============
+
+The register port is a request and acknowledge interface on reg_clk, given in
+full in the Milos-ECE interface specification. Configuration crosses into clk
+and status crosses back through handshakes with held data, which repeat
+continuously, so a register write takes effect in the core within one round
+trip of the crossing.
