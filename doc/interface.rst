@@ -67,7 +67,7 @@ changes only on a clock edge, within the port budgets.
 ----------
 
 A fabric block is 128 beats with tlast on the last. A memory-side block is a
-coded block of 72 to 127 beats or a raw block of 128, with tlast on the last.
+coded block of 76 to 127 beats or a raw block of 128, with tlast on the last.
 The block format is given in section 2 of the Milos-ECE block specification.
 Each direction delivers its blocks in the order it accepted them, and the
 read path returns each memory-side block to the fabric as 128 beats.
@@ -92,8 +92,8 @@ Stream              Block                             Outcome
 fab_wr              fewer than 128 beats              dropped, WR_FRAME set
 fab_wr              more than 128 beats               dropped to tlast,
                                                       WR_FRAME set
-mc_rd               fewer than 72 beats               dropped, RD_FRAME set
-mc_rd               72 to 127 beats                   decoded as coded
+mc_rd               fewer than 76 beats               dropped, RD_FRAME set
+mc_rd               76 to 127 beats                   decoded as coded
 mc_rd               128 beats                         passed as raw
 mc_rd               more than 128 beats               first 128 passed as raw,
                                                       rest dropped to tlast,
@@ -119,8 +119,12 @@ edge that samples reg_req low. A new request may start once reg_ack is low.
 A write takes effect on the edge on which reg_ack rises. For a read, reg_rdata
 holds the register's value from that edge until the next access completes.
 Addresses are byte addresses of 32-bit registers, with bits 1 and 0 ignored. An
-address with no register reads as zero and ignores writes. While reg_rst_n is
-active, reg_ack is 0 and no request is taken.
+address with no register reads as zero and ignores writes. A write leaves
+reg_rdata unchanged.
+
+reg_rst_n is synchronized into reg_clk, so reg_ack is cleared and requests stop
+being taken from the third rising edge after reg_rst_n falls. The first request
+after the reset is taken on the fourth rising edge after reg_rst_n rises.
 
 3.2 Registers
 -------------
@@ -149,6 +153,11 @@ Address Name      Access Reset   Fields
 READY is 1 when the core has completed a configuration transfer since the end of
 its last rst_n. The counters count on the core side, wrap at 65,536, restart at
 zero after rst_n, and are copied to the register side by the status crossing.
+The register side's copies of READY, the counters and RD_WORDS lag the core by
+up to one round trip of the crossing, so READY can read 1 during rst_n, and the
+copies read zero after reg_rst_n until the first status transfer. Error events
+carried by a status transfer that meets reg_rst_n are lost, and STATUS starts
+clear after that reset.
 
 3.3 Crossings
 -------------
@@ -159,7 +168,8 @@ is idle, and the transfers repeat continuously. Status crosses back the same
 way: each transfer carries the counters, RD_WORDS, READY and the error events
 that the core saw since the previous transfer. A register write reaches the
 core, and a core event reaches STATUS, within two round trips of the crossing,
-which is at most 140 ns.
+which is at most 140 ns. One round trip takes six reg_clk cycles (24 ns) in the
+unit bench of the register port.
 
 3.4 Requests that meet
 ----------------------

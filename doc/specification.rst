@@ -190,7 +190,7 @@ The header gives the decoder what it needs before step 0. Its fields are these.
 Word      Bits      Field
 ========= ========= ==========================================================
 w(0)      7:0       tensor maximum M
-w(0)      18:8      total words T = sum of W(l), the count the lanes take
+w(0)      18:8      total words, the sum of W(l), which the lanes take
 w(0)      21:19     pad word count P
 w(0)      31:22     zero
 w(1..6)   all       lane lengths as one 192-bit field F, with n(l) in
@@ -211,8 +211,9 @@ w(N - 1 - 8(j-1) - k). The header is therefore the last beat, with w(0) in its
 word 7, and the first stream beat holds the end of step 127.
 
 A raw block is the 128 original beats. The beat count that TLAST marks tells
-the two apart, because a coded block has at most 127 beats. The smallest coded
-block has 72 beats (N = 568).
+the two apart, because a coded block has at most 127 beats. Every lane takes at
+least two words after its starting words, so the smallest coded block has 76
+beats (N = 600).
 
 2.11 Decoding
 -------------
@@ -228,10 +229,10 @@ table maps the index to a bin, and the exponent is M - bin for bins 0 to 61
 and 0 for bin 62.
 
 A window that is at or above lim(8) matches no code, which only a corrupt
-block can give. It is taken as an 8-bit code whose exponent is not specified.
-A lane that has taken all its words reads zeros past the end of its string,
-and a stream that ends early reads as zero words, so every coded block ends
-after 128 steps with 128 fabric beats.
+block can give. A lane that has taken all its words reads zeros past the end of
+its string, and a stream that ends early reads as zero words, so every coded
+block ends after 128 steps with 128 fabric beats and tlast on the last. The
+contents of those beats are not specified for a corrupt block.
 
 3 Interfaces
 ============
@@ -290,8 +291,14 @@ them, through a registered reset tree. Both root clock gates are held open
 while the synchronized rst_n is active and for eight cycles after it, so that
 the synchronous reset reaches every gated register.
 
-The minimum lengths below cover the synchronizer, the two steps, the reset
-tree and the crossings.
+The handshake outputs are cleared on the third rising edge after the reset
+input falls and the logic on the fourth, and both are released together on the
+fourth edge after it rises. The minimum lengths below cover the synchronizer,
+the two steps and the crossings. For rst_n the binding case is the status
+crossing, in which the core reset must outlast the register side's reaction to
+a request (three reg_clk and three clk cycles, 14.0 ns or 21 clk cycles), and
+the stated minimum leaves half as much again as margin. For reg_rst_n four
+reg_clk cycles are needed.
 
 =========== ============================== ====================================
 Reset       Minimum low time               Cleared
@@ -431,7 +438,7 @@ A raw block is sent from its slot in forward order.
 --------------
 
 At the end of each coded block the decoder registers the number of words its
-lanes took, together with that block's header total T, and the pair can be read
+lanes took, together with that block's header total, and the pair can be read
 at the register port. The two are equal for a well-formed block.
 
 6.4 Sustained rate
@@ -439,7 +446,7 @@ at the register port. The two are equal for a well-formed block.
 
 Four refill words and the eight-word reader carry exactly 8 bits a value, so the
 read path sustains a beat a cycle while the coded exponents average 8 bits or
-less. Only runs of escapes can be denser. The cycle model of section 10 gives
+less. Only runs of escapes can be denser. The cycle model of section 12 gives
 the window over which the average must hold and the stall for denser runs.
 
 6.5 Framing
@@ -447,7 +454,7 @@ the window over which the average must hold and the stall for denser runs.
 
 A block of more than 128 beats is cut at 128 and sent as a raw block, the rest
 is dropped up to and including TLAST, and the sticky error RD_FRAME is set. A
-block of fewer than 72 beats cannot be coded, and is dropped whole with RD_FRAME
+block of fewer than 76 beats cannot be coded, and is dropped whole with RD_FRAME
 set. A coded block whose contents are corrupt still ends after 128 steps.
 
 7 Memories
@@ -476,3 +483,139 @@ full in the Milos-ECE interface specification. Configuration crosses into clk
 and status crosses back through handshakes with held data, which repeat
 continuously, so a register write takes effect in the core within one round
 trip of the crossing.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is 1.5 times as tall as it is wide and is sized for 62% starting
+utilization, counting standard cells and macros with their halos over the core.
+The 36 macros take 10,970 um2 (20 x 16.72 x 21.60 um and 16 x 8.36 x 28.00 um).
+The plan's estimate of about 16,000 flops and 55,000 other cells gives about
+12,000 um2 of cells, so the core is near 157 by 236 um. The outline is fixed
+from the measured synthesis area at RTL freeze.
+
+9.2 Arrangement
+---------------
+
+The write side holds three quarters of the macro area and takes the northern
+61% of the core, flowing west to east. The read side takes the southern 39% and
+flows east to west. Ingest and histogram lie along the west edge of the write
+side. The 12 write staging RAMs stand in one facing pair of columns, six a
+column, with the slot write and read registers in the channel between. East of
+them the 16 lane tables stand in two facing pairs of columns, four a column,
+with the encode lanes in the channels between the tables that they read. The
+emitter lies along the east edge. On the read side the 8 staging RAMs stand in
+one facing pair of columns near the east edge, and the stream reader, decode
+lanes, refill and output stage lie west of them.
+
+Macros keep their pins facing logic (orientation R0 or MY only), lie on the
+manufacturing grid with halos for taps, and are placed by scripts that find
+them by name.
+
+9.3 Pins
+--------
+
+The pins are placed by interface, as the following table gives.
+
+=================== ========== ==============================================
+Interface           Edge       Order
+=================== ========== ==============================================
+fab_wr_             west       northern part (write side)
+fab_rd_             west       southern part (read side)
+mc_wr_              east       northern part
+mc_rd_              east       southern part
+reg_, reg_clk       north      west end
+clk, rst_n          west       at the boundary between the two sides
+scan_, test_mode    south
+=================== ========== ==============================================
+
+9.4 Power grid and layers
+-------------------------
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, an M5 and M6
+mesh over the core and the macros, and the block's supply pins on the layers
+above M7, where the chip grid feeds it. The static drop is at most 3% of the
+supply on each rail at SS, taking 1.2 mW for each 128x64 RAM and 0.9 mW for
+each 64x64 table, which adds 38.4 mW of macro power to the cells' own.
+
+10 Timing
+=========
+
+10.1 Budgets
+------------
+
+The clock is 680 ps at SS, 0.63 V and 100 C, with 20 ps of setup uncertainty
+and 8 ps of hold uncertainty, and 5% derates on cells and nets (10% on the
+macros, whose views are typical only). A stage has about 550 ps of logic and
+wire after uncertainty, derate and flop overhead.
+
+Port budgets count from the mean clock arrival at the port registers. The
+inside share of each stream port is what remains of the period, as the table
+gives.
+
+=================== =========== ============ ==================================
+Interface           Outside     Inside       Rule
+=================== =========== ============ ==================================
+fab_wr_, fab_rd_    270 ps      410 ps       register at the pin, no logic
+mc_wr_, mc_rd_      340 ps      340 ps       register at the pin, no logic
+reg_                1.8 ns      2.2 ns       register at the pin
+every port, shift   4.0 ns      6.0 ns       scan shift at 100 MHz
+=================== =========== ============ ==================================
+
+Every register on a port path must lie within 34 ps (5% of the period) of the
+mean arrival, so the clock tree balances both gated branches and the ungated
+port registers to one latency at the ports.
+
+10.2 Memories
+-------------
+
+The SRAMs give data 218 ps after the clock in their typical view, plus the 10%
+derate, so only a register follows them. Their 50 ps hold at every corner is
+met by placing their clock pins on taps that arrive earlier than the registers
+around them, and the read paths gain the same time.
+
+10.3 Known risks
+----------------
+
+The known timing risks and their plans are these.
+
+==================================== =========================================
+Risk                                 Plan
+==================================== =========================================
+decode loop in one cycle             length from eight parallel limit compares
+                                     and a direct escape compare, window from
+                                     two buffered words by a funnel shift,
+                                     symbol lookup after the loop
+refill of up to four words to any    a lane asks with at least 32 bits in hand,
+of 16 lanes                          so request, prefix count and word select
+                                     take a registered stage
+limits and symbol table fan out      one register copy for each group of four
+                                     lanes, loaded for the next block
+root clock gates with late enables   tvalid captured by an ungated register at
+                                     its pin, feeding the enable flop a cycle
+                                     later
+16 histogram updates into one bin    column counts and the add in two stages
+backward lane accumulator            one shift by the fill level and one add a
+                                     cycle in each lane
+==================================== =========================================
+
+11 Power, test and spare cells
+==============================
+
+Each direction's clock is stopped at its root gate when it has no block in
+flight and no valid input, so an idle engine runs only the wake logic, the
+crossings and the register port. Standard-cell power while idle must stay at or
+below 15% of the power at full load in both directions. Registers that hold
+data across cycles get clock gates in synthesis. Flops and clock buffers are
+LVT, and SLVT is kept to at most 25% of instances.
+
+Scan is full. One chain covers the reg_clk domain and 16 balanced chains cover
+clk, so no chain mixes clocks, and no chain ends on a synchronizer's first
+stage. Flops are swapped for scan flops after the floorplan and stitched by
+location after the first placement. Spare cells take at least 2% of the cell
+area. Each 25 um square of logic holds every spare gate type and a spare scan
+flop on each clock, already on its clock tree and in a chain, with extra XOR and
+XNOR gates near the register port and the decoder's word counters.
