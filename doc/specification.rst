@@ -619,3 +619,65 @@ location after the first placement. Spare cells take at least 2% of the cell
 area. Each 25 um square of logic holds every spare gate type and a spare scan
 flop on each clock, already on its clock tree and in a chain, with extra XOR and
 XNOR gates near the register port and the decoder's word counters.
+
+12 Throughput
+=============
+
+12.1 Cycle model
+----------------
+
+The cycle model (model/cycle_model.py) runs both directions cycle by cycle
+with the format of section 2. It assumes these latencies, which the RTL must
+not exceed for its figures to hold.
+
+================================================ ========
+Step                                             Cycles
+================================================ ========
+slot read to the emitter (write path)            3
+row address to the read word buffer              2
+last mc_rd beat to the start of decoding         1
+decoded step to its fab_rd beat                  1
+refill request to delivery in the lane buffer    1
+================================================ ========
+
+With a take threshold of 48 bits and a read word buffer of 32 words, the model
+gives the following cycles per block in steady state.
+
+============================================== ======= ======= ==============
+Workload                                       Write   Read    Read stalls
+============================================== ======= ======= ==============
+typical, zero heads and tails, constant,       128     128.0   0
+DR-1 blocks, shortest coded, raw, alternating
+escape runs of 1 or 2 steps                    128     128.0   0
+escape runs of 4, 8 and 16 steps               128     129.0,  1.0, 2.3, 4.8
+                                                       130.3,
+                                                       132.9
+escape runs of 32 and 64 steps                 128     134.1,  6.2, 7.4
+                                                       135.4
+1,023 escapes of 10 bits from step 0           128     142.6   14.6
+============================================== ======= ======= ==============
+
+12.2 Rate condition
+-------------------
+
+The read path sustains a beat a cycle when every lane's codes average 8 bits or
+less over every 5 consecutive steps. The condition is per lane, because lanes
+that burst out of step stall even when the 16-lane average stays at 8 bits. A
+denser escape run costs about (run bits - 8 x run values)/128 cycles, less 1 to
+2 cycles that the lane buffers absorb. Both figures come from a search over
+1,439 coded lane patterns in the model, not from a proof. A take threshold of
+64 bits widens the window to 13 steps and saves 1 to 2 cycles on escape runs,
+at 16 more bits in each lane buffer and accumulator.
+
+The model reaches 128 cycles only when the stream reader takes each step's
+sign-mantissa words at their own position in the word buffer, which is known
+once the previous step is decoded. Taking them in stream order behind the
+refill words lost 12 cycles a block with uniform 6-bit codes.
+
+12.3 Buffer depths
+------------------
+
+The emitter FIFO peaks at 140 words, on the block of 1,023 escapes from step 0,
+and at most 75 words enter it in one cycle. The read word buffer needs 24 words
+for 128 cycles while codes average 8 bits or less, and 32 words come within a
+quarter cycle of an unlimited buffer on escape runs.
