@@ -1,0 +1,40 @@
+# ============================================================================
+# tools.mk  Commands of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+# Every tool run is pinned to the same thread count, so runs repeat exactly
+THREADS      := 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_FLAGS  := --run-record
+
+# $(call synthesize,TOP,SDC,OUT_DIR,SOURCES)
+synthesize    = $(SYNTH) $(SYNTH_FLAGS) $(3)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+PNR          := laypnr
+PNR_FLAGS    := -no_splash -exit -threads $(THREADS)
+OPENROAD_EXE := /usr/local/bin/laypnr
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM          := poppy
+SIM_FLAGS    := sim --threads $(THREADS)
+LINT_FLAGS   := sim --lint-only -Wall
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV        := eqcheck
+EQUIV_FLAGS  := --threads $(THREADS)
