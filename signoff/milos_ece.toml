@@ -43,3 +43,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+to     = ["u_core_reset.u_sync.stage1", "u_reg_reset.u_sync.stage1"]
+reason = "asynchronous reset inputs, each synchronized on both edges in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_cfg_source.request", "u_control.u_cfg_sink.acknowledge", "u_control.u_status_source.request", "u_control.u_status_sink.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_cfg_source.held_*"]
+reason = "configuration held data, loaded only while the handshake is idle and taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_status_source.held_*"]
+reason = "status held data, loaded only while the handshake is idle and taken under the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are 32-bit words and only the low byte of a write is defined by the register map"
