@@ -1,0 +1,92 @@
+# ============================================================================
+# flow.mk  Layout stages from floorplan to detailed placement
+# ============================================================================
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_RESULTS ?= build/flow
+FLOW_NETLIST ?= build/syn/milos_ece.v
+FLOW_SDC     ?= constraints/milos_ece_func.sdc
+export FLOW_HOME FLOW_RESULTS FLOW_NETLIST FLOW_SDC
+
+# Pictures come from OpenROAD itself, which reads the layout as DEF
+VIEWER       ?= openroad -no_splash -exit
+
+LAYOUT       := $(PNR) $(PNR_FLAGS)
+FLOW_LOGS    := $(FLOW_RESULTS)/logs
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl
+
+# $(call run_stage,SCRIPT,LOG)
+run_stage = mkdir -p $(FLOW_LOGS) && $(LAYOUT) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 \
+            || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
+
+.PHONY: floorplan scan_swap place scan_stitch repair detail_place \
+        layout_timing layout_picture check_floorplan check_floorplan_bad \
+        trial_route placed
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+floorplan:    $(FLOW_RESULTS)/1_floorplan.odb
+scan_swap:    $(FLOW_RESULTS)/2_scan_swap.odb
+place:        $(FLOW_RESULTS)/3_place.odb
+scan_stitch:  $(FLOW_RESULTS)/4_scan_stitch.odb
+repair:       $(FLOW_RESULTS)/5_repair.odb
+detail_place: $(FLOW_RESULTS)/6_detail_place.odb
+
+$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+$(FLOW_RESULTS)/2_scan_swap.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.tcl
+	$(call run_stage,flow/scan_swap.tcl,2_scan_swap)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_scan_swap.odb flow/place.tcl
+	$(call run_stage,flow/place.tcl,3_place)
+
+$(FLOW_RESULTS)/4_scan_stitch.odb: $(FLOW_RESULTS)/3_place.odb flow/scan_stitch.tcl
+	$(call run_stage,flow/scan_stitch.tcl,4_scan_stitch)
+
+$(FLOW_RESULTS)/5_repair.odb: $(FLOW_RESULTS)/4_scan_stitch.odb flow/repair.tcl
+	$(call run_stage,flow/repair.tcl,5_repair)
+
+$(FLOW_RESULTS)/6_detail_place.odb: $(FLOW_RESULTS)/5_repair.odb flow/detail_place.tcl
+	$(call run_stage,flow/detail_place.tcl,6_detail_place)
+
+# ----------------------------------------------------------------------------
+# Reports and checks on the placed design
+# ----------------------------------------------------------------------------
+
+layout_timing: $(FLOW_RESULTS)/6_detail_place.odb flow/report_timing.tcl
+	$(call run_stage,flow/report_timing.tcl,report_timing)
+
+trial_route: $(FLOW_RESULTS)/6_detail_place.odb flow/trial_route.tcl
+	$(call run_stage,flow/trial_route.tcl,trial_route)
+
+layout_picture: $(FLOW_RESULTS)/6_detail_place.odb flow/picture.tcl
+	mkdir -p $(FLOW_LOGS)
+	for layout in 1_floorplan milos_ece_placed; do \
+	  FLOW_LAYOUT=$$layout QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl \
+	    > $(FLOW_LOGS)/picture_$$layout.log 2>&1 \
+	    || { tail -n 30 $(FLOW_LOGS)/picture_$$layout.log; exit 1; }; \
+	done
+
+check_floorplan: $(FLOW_RESULTS)/6_detail_place.odb flow/check_floorplan.tcl
+	export FLOW_CHECKED=$(FLOW_RESULTS)/milos_ece_placed.def; \
+	  $(call run_stage,flow/check_floorplan.tcl,check_floorplan)
+	grep -E "^(PASS|FAIL|check_floorplan)" $(FLOW_LOGS)/check_floorplan.log
+
+# The check must fail on a copy of the placed design with known faults
+check_floorplan_bad: $(FLOW_RESULTS)/6_detail_place.odb flow/tests/bad_floorplan.tcl flow/check_floorplan.tcl
+	$(call run_stage,flow/tests/bad_floorplan.tcl,bad_floorplan)
+	export FLOW_CHECKED=$(FLOW_RESULTS)/tests/bad_floorplan.def; \
+	  if $(LAYOUT) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a faulty floorplan"; exit 1; \
+	  fi
+	grep -E "^(PASS|FAIL|check_floorplan)" $(FLOW_LOGS)/check_floorplan_bad.log
+
+placed: detail_place layout_timing layout_picture check_floorplan

@@ -1,0 +1,14 @@
+# ============================================================================
+# place.tcl  Timing-driven global placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_scan_swap
+
+global_placement \
+  -timing_driven \
+  -density     $place_density \
+  -random_seed $place_seed
+
+save_stage 3_place

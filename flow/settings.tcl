@@ -1,0 +1,153 @@
+# ============================================================================
+# settings.tcl  Layout settings of milos_ece by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design      milos_ece
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set results     $::env(FLOW_RESULTS)
+set reports     $results/reports
+set netlist     $::env(FLOW_NETLIST)
+set sdc_file    $::env(FLOW_SDC)
+set threads     8
+
+set_thread_count $threads
+
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram7_128x64.lef \
+  $platform/lef/fakeregfile_64x64.lef]
+
+# Slow corner, SS 0.63 V 100 C, for every Vt that synthesis may use
+set lib_files {}
+foreach vt {L R SL} {
+  lappend lib_files \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+}
+lappend lib_files \
+  $platform/lib/NLDM/fakeram7_128x64.lib \
+  $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# Weak sizes stay out as in the platform, and flops and clock gates stay LVT
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* DFFHQx4* DFFLQx4*
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site            asap7sc7p5t
+set utilization     0.62
+set aspect_ratio    1.5
+set core_margin     2.16
+set write_share     0.61
+
+# Core width and height in um, set at RTL freeze. While the list is empty
+# the outline follows the synthesized area.
+set frozen_core     {}
+
+# Macros lie on a 2.16 um grid, a common multiple of the row height (0.27)
+# and the M4 track pitch (0.048), so rows and pin tracks line up on both
+# orientations.
+set macro_grid      2.16
+set halo_x          1.08
+set halo_y          1.08
+
+#                 group        master             columns  per column
+set macro_columns {
+                  write_stage  fakeram7_128x64    2        6
+                  lane_table   fakeregfile_64x64  4        4
+                  read_stage   fakeram7_128x64    2        4
+}
+
+# Channels between facing columns, and the gap between column backs
+set stage_channel   16.20
+set lane_channel    21.60
+set back_gap        2.16
+set ingest_share    0.50
+set read_channel    16.20
+set read_east_share 0.14
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_side  M4
+set pin_layer_end   M5
+set pin_corner_gap  4.32
+set pin_clock_gap   2.16
+set register_span   0.40
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 stands at half the platform's pitch and M7 to M9 at twice the density
+# of a first trial. That took the estimated static drop from 1.8% to 0.6% of
+# the supply, and leaves most of the 3% to the chip grid.
+#                layer  width  spacing  pitch   offset
+set grid_straps {
+                 M5     0.120  0.072    2.70    0.300
+                 M6     0.288  0.096    5.40    0.513
+                 M7     0.544  0.544    10.80   2.000
+                 M8     1.600  1.600    21.60   4.000
+                 M9     1.600  1.600    21.60   4.000
+}
+set grid_rail_width 0.018
+set grid_pin_layers {M8 M9}
+
+# Cut pitches that keep pdngen's via arrays within the cut spacing rules
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.65
+set place_seed      1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set core_chains     16
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set setup_margin    0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers   {M2 M7}
+set clock_layers    {M4 M7}
+
+# Clock wires are estimated on M5, where the tree is routed, in place of the
+# platform's average, which is over twice the resistance of M5.
+set clock_wire_layer M5
