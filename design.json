@@ -68,6 +68,7 @@
   "bench": {
     "top": "milos_ece_tb",
     "files": [
+      "tb/ece_tb_pkg.sv",
       "tb/milos_ece_tb.sv"
     ],
     "inc": [],
@@ -75,8 +76,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=formats",
+      "+test=zero_runs",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=tables",
+      "+test=framing",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=reset_offsets"
     ]
   },
   "spec": "doc/specification.rst",
