@@ -14,7 +14,7 @@ SHIFT_SDC := constraints/milos_ece_shift.sdc
 SYN_DIR   := build/syn
 NETLIST   := $(SYN_DIR)/$(TOP).v
 
-.PHONY: all synth early bench lint clean-syn
+.PHONY: all synth early early_placed bench lint clean-syn model_check signoff_ci ci
 
 all: synth
 
@@ -38,7 +38,10 @@ clean-syn:
 # ----------------------------------------------------------------------------
 
 early: $(NETLIST)
-	signoff run signoff/$(TOP).toml --early $(NETLIST)
+	signoff run signoff/$(TOP).toml --early $(NETLIST) --out build/signoff/early_synth
+
+early_placed: detail_place
+	signoff run signoff/$(TOP).toml --early build/flow/$(TOP)_placed.def --out build/signoff/early_placed
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -62,3 +65,15 @@ lint:
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+model_check:
+	python3 model/test_format.py
+
+signoff_ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_function
+
+ci: model_check signoff_ci synth placed check_floorplan_bad early_placed

@@ -107,3 +107,24 @@ set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The chains carry no functional data, and with scan_en held at 0 the scan
+# inputs select nothing. Chains 0 to 15 are on clk and chain 16 on reg_clk, so
+# each port keeps the budget of its clock's widest interface.
+set core_scan_inputs      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set register_scan_input   [get_ports {scan_in[16]}]
+set register_scan_output  [get_ports {scan_out[16]}]
+
+set_input_delay  {*}$core_edge     -max 340  $core_scan_inputs
+set_input_delay  {*}$core_edge     -min 0    $core_scan_inputs
+set_output_delay {*}$core_edge     -max 340  $core_scan_outputs
+set_output_delay {*}$core_edge     -min 0    $core_scan_outputs
+set_input_delay  {*}$register_edge -max 1800 $register_scan_input
+set_input_delay  {*}$register_edge -min 0    $register_scan_input
+set_output_delay {*}$register_edge -max 1800 $register_scan_output
+set_output_delay {*}$register_edge -min 0    $register_scan_output

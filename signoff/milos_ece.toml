@@ -77,3 +77,26 @@ reason = "status held data, loaded only while the handshake is idle and taken un
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are 32-bit words and only the low byte of a write is defined by the register map"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift only. In func they carry
+# no data, and they are held to the memory-controller budget on clk and the
+# register-port budget on reg_clk.
+[[timing.port]]
+name      = ["scan_in[16]", "scan_out[16]"]
+modes     = ["func"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
