@@ -493,9 +493,12 @@ trip of the crossing.
 The outline is 1.5 times as tall as it is wide and is sized for 62% starting
 utilization, counting standard cells and macros with their halos over the core.
 The 36 macros take 10,970 um2 (20 x 16.72 x 21.60 um and 16 x 8.36 x 28.00 um).
-The plan's estimate of about 16,000 flops and 55,000 other cells gives about
-12,000 um2 of cells, so the core is near 157 by 236 um. The outline is fixed
-from the measured synthesis area at RTL freeze.
+The first synthesis of the full RTL gives 16,771 um2 of cells (section 13),
+and the halos of the eight macro columns take 3,090 um2, so the core is
+182.09 by 273.24 um and the die 186.41 by 277.56 um. The cells then fill 47% of
+the core outside the macros and halos. The outline follows the netlist until
+RTL freeze, when it is fixed. The derivation of the columns, channels and pin
+order is given with the layout scripts.
 
 9.2 Arrangement
 ---------------
@@ -681,3 +684,29 @@ The emitter FIFO peaks at 140 words, on the block of 1,023 escapes from step 0,
 and at most 75 words enter it in one cycle. The read word buffer needs 24 words
 for 128 cycles while codes average 8 bits or less, and 32 words come within a
 quarter cycle of an unlimited buffer on escape runs.
+
+13 Size
+=======
+
+The format needs a whole number of steps per beat, so LANES can be 8 or 16, and
+only 16 meets the throughput target. The first synthesis of the full RTL at
+LANES = 16 gives the counts below, against the plan's estimate of 72,000
+synthesized cells and 16,000 flops.
+
+=========================== ============ ===================================
+Item                        Count        Note
+=========================== ============ ===================================
+cells                       103,458      macros included
+flops                       27,122       before the scan swap
+clock gates                 2,098        2 root gates, the rest inferred
+macros                      36
+cell area                   16,771 um2   macros not included
+SLVT share                  11.1%        of instances
+=========================== ============ ===================================
+
+The largest groups of flops are the decode-lane table copies (4,848), the
+emitter FIFO (4,096 for 128 words), the read-side captures (2,653), the
+histogram (1,860) and the 16 encode lanes (329 each). The planned size is
+corrected to about 104,000 synthesized cells and about 115,000 placed
+instances after the scan swap, repair buffers and taps. The design is neither
+padded nor cut to reach the earlier estimate.
