@@ -132,23 +132,23 @@ after the reset is taken on the fourth rising edge after reg_rst_n rises.
 The registers are listed below. Bits that are not named read as zero and ignore
 writes.
 
-======= ========= ====== ======= ============================================
-Address Name      Access Reset   Fields
-======= ========= ====== ======= ============================================
+======= ========= ====== =========== ============================================
+Address Name      Access Reset       Fields
+======= ========= ====== =========== ============================================
 0x00    ID        RO     0x45434531  [31:0] block identifier
-0x04    CTRL      RW     0x0     [0] WR_EN write path enable,
-                                 [1] RD_EN read path enable
-0x08    TMAX      RW     0x7F    [7:0] tensor maximum
-0x0C    STATUS    RW1C   0x0     [0] WR_FRAME, [1] RD_FRAME (sticky, write 1
-                                 to clear), [2] spare sticky bit (reads 0),
-                                 [8] READY (read only)
-0x10    WR_COUNT  RO     0x0     [15:0] coded blocks sent,
-                                 [31:16] raw blocks sent
-0x14    RD_COUNT  RO     0x0     [15:0] coded blocks decoded,
-                                 [31:16] raw blocks passed
-0x18    RD_WORDS  RO     0x0     [10:0] words taken by the lanes in the last
-                                 coded block, [26:16] that block's header total
-======= ========= ====== ======= ============================================
+0x04    CTRL      RW     0x0         [0] WR_EN write path enable,
+                                     [1] RD_EN read path enable
+0x08    TMAX      RW     0x7F        [7:0] tensor maximum
+0x0C    STATUS    RW1C   0x0         [0] WR_FRAME, [1] RD_FRAME (sticky, write 1
+                                     to clear), [2] spare sticky bit (reads 0),
+                                     [8] READY (read only)
+0x10    WR_COUNT  RO     0x0         [15:0] coded blocks sent,
+                                     [31:16] raw blocks sent
+0x14    RD_COUNT  RO     0x0         [15:0] coded blocks decoded,
+                                     [31:16] raw blocks passed
+0x18    RD_WORDS  RO     0x0         [10:0] words taken by the lanes in the last
+                                     coded block, [26:16] that block's header total
+======= ========= ====== =========== ============================================
 
 READY is 1 when the core has completed a configuration transfer since the end of
 its last rst_n. The counters count on the core side, wrap at 65,536, restart at

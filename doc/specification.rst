@@ -523,17 +523,17 @@ them by name.
 
 The pins are placed by interface, as the following table gives.
 
-=================== ========== ==============================================
-Interface           Edge       Order
-=================== ========== ==============================================
-fab_wr_             west       northern part (write side)
-fab_rd_             west       southern part (read side)
-mc_wr_              east       northern part
-mc_rd_              east       southern part
-reg_, reg_clk       north      west end
-clk, rst_n          west       at the boundary between the two sides
-scan_, test_mode    south
-=================== ========== ==============================================
+==================== ========== ==============================================
+Interface            Edge       Order
+==================== ========== ==============================================
+``fab_wr_``          west       northern part (write side)
+``fab_rd_``          west       southern part (read side)
+``mc_wr_``           east       northern part
+``mc_rd_``           east       southern part
+``reg_``, reg_clk    north      west end
+clk, rst_n           west       at the boundary between the two sides
+``scan_``, test_mode south
+==================== ========== ==============================================
 
 9.4 Power grid and layers
 -------------------------
@@ -562,9 +562,9 @@ gives.
 =================== =========== ============ ==================================
 Interface           Outside     Inside       Rule
 =================== =========== ============ ==================================
-fab_wr_, fab_rd_    270 ps      410 ps       register at the pin, no logic
-mc_wr_, mc_rd_      340 ps      340 ps       register at the pin, no logic
-reg_                1.8 ns      2.2 ns       register at the pin
+``fab_*``           270 ps      410 ps       register at the pin, no logic
+``mc_*``            340 ps      340 ps       register at the pin, no logic
+``reg_*``           1.8 ns      2.2 ns       register at the pin
 every port, shift   4.0 ns      6.0 ns       scan shift at 100 MHz
 =================== =========== ============ ==================================
 

@@ -1,0 +1,59 @@
+.. ==========================================================================
+.. README.rst  Table of layout and sign-off runs
+.. ==========================================================================
+
+==============
+Milos-ECE runs
+==============
+
+1 Runs
+======
+
+Each run below was made from the committed files of the commit it names, with
+the make target given. Slack is at SS with the constraints' 5% derates and
+20 ps of uncertainty, in ps. The table lists every run that decided something.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 14 12 8 8 6 12 6 14 14
+
+   * - Run
+     - Stage reached
+     - Make target
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - synthesis
+     - synth
+     - -20 (estimate)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 16,771 cells
+     - first_synthesis.rst
+   * - 2
+     - detailed placement
+     - placed
+     - -14.6
+     - -15.9
+     - not run
+     - 0.099 placement, 4 tracks trial route
+     - not run
+     - 16,771 synthesized cells, core 49,754
+     - first_placement.rst
+   * - 3
+     - early sign-off on the placed DEF
+     - early_placed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - as run 2
+     - early_signoff.rst
