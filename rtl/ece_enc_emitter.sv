@@ -29,7 +29,7 @@ module ece_enc_emitter #(
 
   // FIFO
   input  logic [$clog2(ROWS):0]      read_row_next,
-  output logic [$clog2(ROWS)+3:0]    write_pointer,
+  output logic [$clog2(ROWS):0]      written_rows,
   output logic                       stall_next,
   output logic [31:0]                port_data [8][3],
   output logic                       port_valid [8][3],
@@ -128,6 +128,7 @@ module ece_enc_emitter #(
   // distance of the write pointer from its next row. The shifts never decrease
   // along the elements, so the log shifter has no collisions and its selects
   // can be worked out here, a cycle ahead of the data.
+  logic [RB+3:0] write_pointer;
   logic [RB+3:0] write_pointer_next;
   logic [RB+3:0] write_pointer_step;
   logic [4:0]    word_count;
@@ -287,6 +288,9 @@ module ece_enc_emitter #(
       write_pointer <= write_pointer_next;
     end
   end
+
+  // Rows below the pointer's own row are complete
+  assign written_rows = write_pointer[RB+3:3];
 
   // --------------------------------------------------------------------------
   // End of block and header

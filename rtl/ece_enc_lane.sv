@@ -97,30 +97,45 @@ module ece_enc_lane (
   // Fill level and emit decision
   // --------------------------------------------------------------------------
 
-  logic [12:0] entry;
-  logic        escape;
-  logic [4:0]  bits;
-  logic [15:0] value;
+  logic [4:0]  bits_lower;
+  logic [4:0]  bits_upper;
+  logic [15:0] value_lower;
+  logic [15:0] value_upper;
   logic [6:0]  fill;
   logic [6:0]  fill_in;
+  logic [6:0]  total_lower;
+  logic [6:0]  total_upper;
   logic [6:0]  total;
   logic        emit_now;
   logic [15:0] step_value;
   logic [6:0]  step_shift;
 
-  assign entry    = step_half ? entry_upper : entry_lower;
-  assign escape   = entry[12];
-  assign bits     = escape ? {1'b0, entry[11:8]} + 5'd8 : {1'b0, entry[11:8]};
-  assign value    = escape ? {entry[7:0], exponent_entry} : {8'd0, entry[7:0]};
-  assign fill_in  = step_first ? 7'd0 : fill;
-  assign total    = fill_in + {2'b00, bits};
-  assign emit_now = total >= 7'd80;
+  function automatic logic [4:0] entry_bits(input logic escape, input logic [3:0] length);
+    return escape ? {1'b0, length} + 5'd8 : {1'b0, length};
+  endfunction
+
+  function automatic logic [15:0] entry_value(input logic escape, input logic [7:0] code,
+                                              input logic [7:0] raw);
+    return escape ? {code, raw} : {8'd0, code};
+  endfunction
+
+  // Both halves are summed, and the table half picks one at the end, because
+  // the half select reaches all sixteen lanes late
+  assign bits_lower  = entry_bits(entry_lower[12], entry_lower[11:8]);
+  assign bits_upper  = entry_bits(entry_upper[12], entry_upper[11:8]);
+  assign value_lower = entry_value(entry_lower[12], entry_lower[7:0], exponent_entry);
+  assign value_upper = entry_value(entry_upper[12], entry_upper[7:0], exponent_entry);
+  assign fill_in     = step_first ? 7'd0 : fill;
+  assign total_lower = fill_in + {2'b00, bits_lower};
+  assign total_upper = fill_in + {2'b00, bits_upper};
+  assign total       = step_half ? total_upper : total_lower;
+  assign emit_now    = total >= 7'd80;
 
   always_ff @(posedge clk) begin
     if (load_step) begin
       fill       <= emit_now ? total - 7'd32 : total;
       step_shift <= fill_in;
-      step_value <= value;
+      step_value <= step_half ? value_upper : value_lower;
       emit       <= emit_now;
     end
   end

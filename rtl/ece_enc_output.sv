@@ -10,7 +10,7 @@ module ece_enc_output #(
   input  logic                    rst_ports,
 
   // FIFO
-  input  logic [$clog2(ROWS)+3:0] write_pointer,
+  input  logic [$clog2(ROWS):0]   write_row,
   output logic [$clog2(ROWS)-1:0] read_row,
   output logic [$clog2(ROWS):0]   read_row_next,
   input  logic [255:0]            read_data,
@@ -42,7 +42,7 @@ module ece_enc_output #(
   localparam int RB = $clog2(ROWS);
 
   // --------------------------------------------------------------------------
-  // Trailer rows: starting words, then the header
+  // Trailer rows of starting words and the header
   // --------------------------------------------------------------------------
 
   logic [31:0]  start_word [48];
@@ -88,7 +88,7 @@ module ece_enc_output #(
   logic          consumed;
 
   assign read_row     = head[RB-1:0];
-  assign rows_ready   = write_pointer[RB+3:3] != head;
+  assign rows_ready   = write_row != head;
   assign marker_hit   = marker_valid && marker_row == head;
   assign source_valid = trailer != 3'd0 || rows_ready;
 
@@ -209,11 +209,12 @@ module ece_enc_output #(
     end
   end
 
+  // Written without a hold term, so that no clock gate delays the port register
   always_ff @(posedge clk) begin
     if (rst_ports) begin
       mc_wr_tvalid <= 1'b0;
-    end else if (load) begin
-      mc_wr_tvalid <= queue_count > 2'(consumed);
+    end else begin
+      mc_wr_tvalid <= queue_count > 2'(consumed) || (mc_wr_tvalid && !mc_wr_tready);
     end
   end
 

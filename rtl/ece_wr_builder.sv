@@ -166,12 +166,12 @@ module ece_wr_builder (
   logic [13:0] product_sum;
   logic [11:0] escape_sum;
   logic [15:0] escape_size;
+  logic [15:0] escape_size_of;
   logic [2:0]  length_hits [8];
 
   always_comb begin
     product_sum = 14'(bin_product[0]) + 14'(bin_product[1]) + 14'(bin_product[2]) + 14'(bin_product[3]);
     escape_sum  = 12'(bin_escape[0]) + 12'(bin_escape[1]) + 12'(bin_escape[2]) + 12'(bin_escape[3]);
-    escape_size = 16'(escape_total) * (16'(escape_length) + 16'd8);
     for (int L = 1; L <= 8; L++) begin
       length_hits[L - 1] = 3'(bin_length[0] == 4'(L)) + 3'(bin_length[1] == 4'(L))
                          + 3'(bin_length[2] == 4'(L)) + 3'(bin_length[3] == 4'(L));
@@ -203,9 +203,12 @@ module ece_wr_builder (
     end
   end
 
+  assign escape_size_of = 16'(escape_total) * (16'(escape_length_of) + 16'd8);
+
   always_ff @(posedge clk) begin
     if (state == ESCAPE) begin
       escape_length <= escape_length_of;
+      escape_size   <= escape_size_of;
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// ece_wr_ingest.sv  Fabric beats into staging rows and beat_bins
+// ece_wr_ingest.sv  Fabric beats into staging rows and bins
 // ============================================================================
 
 module ece_wr_ingest (
@@ -51,11 +51,10 @@ module ece_wr_ingest (
   logic         beat_last;
   logic         accept;
 
+  // Captured on every gated edge, and used only when the beat was accepted
   always_ff @(posedge clk) begin
-    if (fab_wr_tready) begin
-      beat      <= fab_wr_tdata;
-      beat_last <= fab_wr_tlast;
-    end
+    beat      <= fab_wr_tdata;
+    beat_last <= fab_wr_tlast;
   end
 
   assign accept = valid_seen & ready_seen;
@@ -166,7 +165,7 @@ module ece_wr_ingest (
   assign accept_allowed = hold_ok & (!fab_wr_tready | take_ok);
 
   // --------------------------------------------------------------------------
-  // Staging row and beat_bins
+  // Staging row and bins
   // --------------------------------------------------------------------------
 
   logic [7:0]   tmax_beat;
@@ -175,7 +174,9 @@ module ece_wr_ingest (
   logic [95:0]  beat_bins_next;
   logic         store;
 
-  assign tmax_beat = first ? cfg_tmax : tmax;
+  // Bins of a beat that is not stored are never used, so only the index
+  // decides which maximum applies
+  assign tmax_beat = index == 7'd0 ? cfg_tmax : tmax;
   assign store     = accept & !dropping;
 
   always_comb begin

@@ -2,6 +2,8 @@
 // ece_wr_path.sv  Write path from fabric beats to packed blocks
 // ============================================================================
 
+// FIFO_ROWS must be a power of two and at most 32, so that the FIFO never
+// holds the ends of two blocks and one end marker suffices
 module ece_wr_path #(
   parameter int FIFO_ROWS = 16
 ) (
@@ -356,7 +358,7 @@ module ece_wr_path #(
   // --------------------------------------------------------------------------
 
   logic [RB:0]   read_row_next;
-  logic [RB+3:0] write_pointer;
+  logic [RB:0]   written_rows;
   logic [31:0]   port_data [8][3];
   logic          port_valid [8][3];
   logic [RB-1:0] port_row [8][3];
@@ -391,7 +393,7 @@ module ece_wr_path #(
     .write_exponents (emit_exponents),
     .write_signs     (emit_signs),
     .read_row_next   (read_row_next),
-    .write_pointer   (write_pointer),
+    .written_rows    (written_rows),
     .stall_next      (stall_next),
     .port_data       (port_data),
     .port_valid      (port_valid),
@@ -429,7 +431,7 @@ module ece_wr_path #(
     .clk           (clk_wr),
     .rst           (rst),
     .rst_ports     (rst_ports),
-    .write_pointer (write_pointer),
+    .write_row     (written_rows),
     .read_row      (read_row),
     .read_row_next (read_row_next),
     .read_data     (read_data),
