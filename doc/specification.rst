@@ -568,6 +568,12 @@ Interface           Outside     Inside       Rule
 every port, shift   4.0 ns      6.0 ns       scan shift at 100 MHz
 =================== =========== ============ ==================================
 
+An incoming tready cannot wait for a register, because the source must be
+free to change its beat on the edge on which one transfers. On mc_wr and
+fab_rd the tready pin therefore drives the load enable of the output registers,
+beside a port register that the rest of the logic uses. Every other input is
+captured by a register at its pin before any logic.
+
 Every register on a port path must lie within 34 ps (5% of the period) of the
 mean arrival, so the clock tree balances both gated branches and the ungated
 port registers to one latency at the ports.
