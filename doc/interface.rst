@@ -78,6 +78,9 @@ read path returns each memory-side block to the fabric as 128 beats.
 A direction accepts the first beat of a block only while its enable bit in CTRL
 is 1 and the core has completed a configuration transfer since its reset. A
 block that has started is always completed, whatever the enable does later.
+While a write block completes after its enable has fallen, fab_wr_tready is
+high only every other cycle, so that a first beat of a new block is never
+taken after the enable is seen low.
 The write path takes TMAX at the first beat of each block, so a change of TMAX
 during a block applies from the next block.
 
