@@ -54,8 +54,8 @@ module ece_rd_ingest (
   output logic           busy
 );
 
-  localparam int FIRST_TRAILER = 65;
   localparam int FIRST_CODED   = 76;
+  localparam int FIRST_TRAILER = FIRST_CODED - 7;
 
   typedef enum logic [1:0] {
     IDLE,

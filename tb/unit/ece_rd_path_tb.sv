@@ -6,8 +6,8 @@
 
 module ece_rd_path_tb;
 
-  localparam int MAX_BEATS  = 8192;
-  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_BEATS  = 32768;
+  localparam int MAX_BLOCKS = 256;
 
   // Send list actions
   localparam int SEND_BEAT  = 0;
@@ -24,6 +24,8 @@ module ece_rd_path_tb;
   int    seed      = 1;
   int    gaps      = 0;
   int    holds     = 0;
+  int    rounds    = 40;
+  int    source    = 0;
   real   period_ns = 0.68;
 
   // --------------------------------------------------------------------------
@@ -104,6 +106,7 @@ module ece_rd_path_tb;
   int           expect_block [MAX_BLOCKS];
   int           expect_count = 0;
   int           coded_expected = 0;
+  bit           coded_corrupt [MAX_BLOCKS];
   int           raw_expected = 0;
   int           frame_expected = 0;
 
@@ -134,6 +137,7 @@ module ece_rd_path_tb;
     if (mem_start[k + 1] - mem_start[k] >= 128) begin
       raw_expected++;
     end else begin
+      coded_corrupt[coded_expected] = 1'b0;
       coded_expected++;
     end
   endtask
@@ -159,6 +163,55 @@ module ece_rd_path_tb;
     end
   endtask
 
+  // A raw block of random beats, kept as an extra block past the case ones
+  int extra_blocks = 0;
+
+  task automatic add_random_raw();
+    int k;
+    k = blocks + extra_blocks;
+    extra_blocks++;
+    for (int i = 0; i < 128; i++) begin
+      fab_beats[128 * k + i] = {8{$urandom}};
+    end
+    add_raw_copy(k, 128);
+  endtask
+
+  // The beats are random, a case block's fabric beats, or its memory-side
+  // beats repeated (source 0, 1 and 2). Half the table beats are given
+  // lengths of 8 or less and half the headers short lane lengths, so that
+  // live code tables and lanes that run out of words are reached.
+  task automatic add_corrupt(input int count);
+    logic [255:0] data;
+    logic [191:0] lengths;
+    int           k;
+    k = $urandom_range(blocks - 1);
+    for (int i = 0; i < count; i++) begin
+      case (source)
+        1:       data = fab_beats[128 * k + i];
+        2:       data = mem_beats[mem_start[k] + i % (mem_start[k + 1] - mem_start[k])][255:0];
+        default: data = {8{$urandom}};
+      endcase
+      if (i == 0 && $urandom_range(1) == 1) begin
+        for (int b = 0; b < 64; b++) begin
+          data[4 * b +: 4] = 4'($urandom_range(8));
+        end
+      end
+      if (i == count - 1 && $urandom_range(1) == 1) begin
+        for (int l = 0; l < 16; l++) begin
+          lengths[12 * l +: 12] = 12'($urandom_range(2047, 128));
+        end
+        for (int w = 0; w < 6; w++) begin
+          data[32 * (6 - w) +: 32] = lengths[32 * w +: 32];
+        end
+      end
+      add_beat(data, i == count - 1);
+    end
+    expect_block[expect_count] = -1;
+    expect_count++;
+    coded_corrupt[coded_expected] = 1'b1;
+    coded_expected++;
+  endtask
+
   initial begin
     int b;
     int cut;
@@ -167,6 +220,8 @@ module ece_rd_path_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("holds=%d", holds));
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("source=%d", source));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     $readmemh({"tests/cases/", case_name, "_fab.hex"}, fab_beats);
@@ -184,7 +239,27 @@ module ece_rd_path_tb;
       end
     end
 
-    for (int k = 0; k < blocks; k++) begin
+    // Rows left in both slots by random raw blocks, then a corrupt block and a
+    // case block that must decode exactly
+    if (test_name == "corrupt") begin
+      for (int r = 0; r < rounds; r++) begin
+        repeat ($urandom_range(2)) begin
+          add_random_raw();
+        end
+        if ($urandom_range(3) == 0) begin
+          add_junk($urandom_range(75, 60));
+        end
+        case (r % 3)
+          0:       add_corrupt(76);
+          1:       add_corrupt(127);
+          default: add_corrupt($urandom_range(126, 77));
+        endcase
+        add_block(r % blocks, 0, mem_start[r % blocks + 1] - mem_start[r % blocks]);
+        expect_case_block(r % blocks);
+      end
+    end
+
+    for (int k = 0; k < blocks && test_name != "corrupt"; k++) begin
       if (test_name == "frame") begin
         case (k)
           1: add_junk(40);
@@ -305,6 +380,15 @@ module ece_rd_path_tb;
     fab_rd_tready <= holds == 0 || $urandom_range(99) >= holds;
   end
 
+  logic [255:0] sign_mantissa_mask;
+
+  always_comb begin
+    sign_mantissa_mask = '1;
+    for (int i = 0; i < 16; i++) begin
+      sign_mantissa_mask[16 * i + 7 +: 8] = 8'h00;
+    end
+  end
+
   // Handshake outputs are low from the cycle after the first reset edge
   logic reset_seen = 1'b0;
 
@@ -335,6 +419,15 @@ module ece_rd_path_tb;
       if (received / 128 >= expect_count) begin
         $display("BENCH FAIL: beat %0d beyond the expected blocks", received);
         errors++;
+      end else if (k < 0) begin
+        // Only the framing and the known sign-mantissa bytes of a corrupt block
+        if (fab_rd_tlast !== (s == 127) || $isunknown(fab_rd_tdata & sign_mantissa_mask)) begin
+          if (errors < 8) begin
+            $display("BENCH FAIL: corrupt block beat %0d at cycle %0d, last %b, data %h", s, cycle,
+                     fab_rd_tlast, fab_rd_tdata);
+          end
+          errors++;
+        end
       end else if (fab_rd_tdata !== fab_beats[128 * k + s] || fab_rd_tlast !== (s == 127)) begin
         if (errors < 8) begin
           $display("BENCH FAIL: block %0d beat %0d differs at cycle %0d", k, s, cycle);
@@ -351,7 +444,7 @@ module ece_rd_path_tb;
 
     if (evt_coded) begin
       coded_seen++;
-      if (words_taken != words_header) begin
+      if (words_taken != words_header && !coded_corrupt[coded_seen - 1]) begin
         if (word_errors < 4) begin
           $display("words taken %0d, header %0d at cycle %0d", words_taken, words_header, cycle);
         end
