@@ -193,18 +193,37 @@ module ece_enc_output #(
   always_ff @(posedge clk) begin
     if (consumed) begin
       queue_data[0] <= queue_data[1];
-      queue_last[0] <= queue_last[1];
-      queue_raw[0]  <= queue_raw[1];
     end
     if (push) begin
       if (queue_left == 2'd0) begin
         queue_data[0] <= source_data;
-        queue_last[0] <= source_last;
-        queue_raw[0]  <= source_raw;
       end else begin
         queue_data[1] <= source_data;
-        queue_last[1] <= source_last;
-        queue_raw[1]  <= source_raw;
+      end
+    end
+  end
+
+  // Entry flags are reset, because an empty entry still loads the output
+  // register while tvalid is low
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 2; i++) begin
+        queue_last[i] <= 1'b0;
+        queue_raw[i]  <= 1'b0;
+      end
+    end else begin
+      if (consumed) begin
+        queue_last[0] <= queue_last[1];
+        queue_raw[0]  <= queue_raw[1];
+      end
+      if (push) begin
+        if (queue_left == 2'd0) begin
+          queue_last[0] <= source_last;
+          queue_raw[0]  <= source_raw;
+        end else begin
+          queue_last[1] <= source_last;
+          queue_raw[1]  <= source_raw;
+        end
       end
     end
   end
@@ -221,6 +240,14 @@ module ece_enc_output #(
   always_ff @(posedge clk) begin
     if (load) begin
       mc_wr_tdata <= consumed ? queue_data[1] : queue_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_ports) begin
+      mc_wr_tlast <= 1'b0;
+      output_raw  <= 1'b0;
+    end else if (load) begin
       mc_wr_tlast <= consumed ? queue_last[1] : queue_last[0];
       output_raw  <= consumed ? queue_raw[1] : queue_raw[0];
     end

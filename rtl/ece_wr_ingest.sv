@@ -17,7 +17,7 @@ module ece_wr_ingest (
   // Configuration
   input  logic         cfg_ready,
   input  logic         cfg_enable,
-  input  logic [7:0]   cfg_tmax,
+  input  logic [7:0]   ready_tmax,
 
   // Slots and histogram hand-over
   input  logic [1:0]   slot,
@@ -49,12 +49,14 @@ module ece_wr_ingest (
 
   logic [255:0] beat;
   logic         beat_last;
+  logic [7:0]   beat_tmax;
   logic         accept;
 
   // Captured on every gated edge, and used only when the beat was accepted
   always_ff @(posedge clk) begin
     beat      <= fab_wr_tdata;
     beat_last <= fab_wr_tlast;
+    beat_tmax <= ready_tmax;
   end
 
   assign accept = valid_seen & ready_seen;
@@ -110,7 +112,7 @@ module ece_wr_ingest (
 
   always_ff @(posedge clk) begin
     if (first) begin
-      tmax <= cfg_tmax;
+      tmax <= beat_tmax;
     end
   end
 
@@ -176,7 +178,7 @@ module ece_wr_ingest (
 
   // Bins of a beat that is not stored are never used, so only the index
   // decides which maximum applies
-  assign tmax_beat = index == 7'd0 ? cfg_tmax : tmax;
+  assign tmax_beat = index == 7'd0 ? beat_tmax : tmax;
   assign store     = accept & !dropping;
 
   always_comb begin

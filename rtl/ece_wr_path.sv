@@ -44,18 +44,21 @@ module ece_wr_path #(
   // Root clock gate and wake
   // --------------------------------------------------------------------------
 
-  logic clk_wr;
-  logic gate_open;
-  logic valid_seen;
-  logic ready_seen;
-  logic accept_allowed;
-  logic busy;
+  logic       clk_wr;
+  logic       gate_open;
+  logic       valid_seen;
+  logic       ready_seen;
+  logic [7:0] ready_tmax;
+  logic       accept_allowed;
+  logic       busy;
 
   ece_wr_wake u_wake (
     .clk              (clk),
     .rst_ports        (rst_ports),
     .gate_hold        (gate_hold),
     .gate_test_enable (gate_test_enable),
+    .cfg_tmax         (cfg_tmax),
+    .ready_tmax       (ready_tmax),
     .fab_wr_tvalid    (fab_wr_tvalid),
     .fab_wr_tready    (fab_wr_tready),
     .valid_seen       (valid_seen),
@@ -95,7 +98,7 @@ module ece_wr_path #(
     .accept_allowed (accept_allowed),
     .cfg_ready      (cfg_ready),
     .cfg_enable     (cfg_enable),
-    .cfg_tmax       (cfg_tmax),
+    .ready_tmax     (ready_tmax),
     .slot           (ingest_slot),
     .slot_filled    (filled),
     .counts_pending (counts_valid),

@@ -3,22 +3,26 @@
 // ============================================================================
 
 module ece_wr_wake (
-  input  logic clk,
-  input  logic rst_ports,
-  input  logic gate_hold,
-  input  logic gate_test_enable,
+  input  logic       clk,
+  input  logic       rst_ports,
+  input  logic       gate_hold,
+  input  logic       gate_test_enable,
+
+  // Configuration
+  input  logic [7:0] cfg_tmax,
+  output logic [7:0] ready_tmax,
 
   // Fabric handshake
-  input  logic fab_wr_tvalid,
-  output logic fab_wr_tready,
-  output logic valid_seen,
-  output logic ready_seen,
+  input  logic       fab_wr_tvalid,
+  output logic       fab_wr_tready,
+  output logic       valid_seen,
+  output logic       ready_seen,
 
   // Gated branch
-  input  logic accept_allowed,
-  input  logic busy,
-  output logic gate_open,
-  output logic clk_wr
+  input  logic       accept_allowed,
+  input  logic       busy,
+  output logic       gate_open,
+  output logic       clk_wr
 );
 
   logic gate_enable;
@@ -41,6 +45,13 @@ module ece_wr_wake (
       fab_wr_tready <= accept_allowed & wake;
       ready_seen    <= fab_wr_tready;
     end
+  end
+
+  // TMAX is sampled on the edge that loads tready, in the cycle whose enable
+  // decides it. A first beat then always takes the maximum of the same
+  // configuration transfer that let it in.
+  always_ff @(posedge clk) begin
+    ready_tmax <= cfg_tmax;
   end
 
   // Enable flop beside the gate

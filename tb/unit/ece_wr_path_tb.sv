@@ -18,6 +18,7 @@ module ece_wr_path_tb;
   // test=enable  the enable falls inside a block and rises later
   // test=idle    long idle gaps between blocks
   // test=reset   reset in the middle of traffic, then the next blocks
+  // test=tmax    cfg_tmax changes around first beats offered in a planned cycle
   string case_dir = "tests/cases";
   string case_name = "typical";
   string test_name = "stream";
@@ -89,6 +90,7 @@ module ece_wr_path_tb;
   int           send_count;
   int           frame_expected;
   int           reset_beat;
+  logic [7:0]   case_tmax;
 
   // Junk beats of a misframed block
   task automatic add_junk(input int count, input bit last);
@@ -116,6 +118,7 @@ module ece_wr_path_tb;
     blocks    = int'(meta[0]);
     mem_count = int'(meta[1]);
     cfg_tmax  = meta[2][7:0];
+    case_tmax = meta[2][7:0];
 
     b = 0;
     mem_start[0] = 0;
@@ -213,6 +216,26 @@ module ece_wr_path_tb;
   int   accepted_blocks = 0;
   int   partial = 0;
 
+  // A plan offers the first beat of a block in cycle plan_cycle, once tready
+  // has been high for two cycles without a beat. Every plan keeps cfg_tmax at
+  // the case maximum in the cycle before the offer, which decides tready, and
+  // puts another value (wrong_tmax) in some of the cycles around it. Plan
+  // kind 6 also lowers the enable in the offer cycle and kind 7 in the cycle
+  // before, and both restore the enable and the maximum on one edge.
+  localparam int RESTORE = 300;
+
+  logic [7:0] wrong_tmax;
+  int         plan_block = 0;
+  int         plan_cycle = 0;
+  int         plan_kind = 0;
+  int         plans = 0;
+  int         plan_misses = 0;
+  int         ready_run = 0;
+  int         offset;
+  bit         right;
+
+  assign wrong_tmax = case_tmax ^ 8'h5A;
+
   always @(posedge clk) begin
     int next;
     next = sent;
@@ -242,8 +265,49 @@ module ece_wr_path_tb;
       end
     end
     sent = next;
+
+    // Plans of the tmax test
+    ready_run = fab_wr_tready && !fab_wr_tvalid ? ready_run + 1 : 0;
+    if (test_name == "tmax" && start && !in_reset) begin
+      if (plan_block > 0 && cycle == plan_cycle + 1) begin
+        if ((fab_wr_tvalid && fab_wr_tready) != (plan_kind != 7)) begin
+          $display("first beat of block %0d, plan %0d: taken %0d in its planned cycle", plan_block,
+                   plan_kind, fab_wr_tvalid && fab_wr_tready);
+          plan_misses++;
+        end
+      end
+      if (next % 128 == 0 && next > 0 && next < send_count && next / 128 != plan_block
+          && ready_run >= 2) begin
+        plan_block = next / 128;
+        plan_cycle = cycle + 3;
+        plan_kind  = (plan_block + seed) % 8;
+        plans++;
+      end
+      if (plan_block > 0) begin
+        offset = cycle - plan_cycle;
+        case (plan_kind)
+          0:       right = offset == -1;
+          1:       right = offset >= -1;
+          2:       right = offset >= -2;
+          3:       right = offset <= -1;
+          4:       right = offset <= 0;
+          5:       right = offset <= 1;
+          6:       right = offset <= -1 || offset >= RESTORE;
+          default: right = offset <= -2 || offset >= RESTORE;
+        endcase
+        cfg_tmax <= right ? case_tmax : wrong_tmax;
+        if (plan_kind >= 6) begin
+          cfg_enable <= right;
+        end
+      end
+    end
+
     if (start && !in_reset && (!fab_wr_tvalid || fab_wr_tready)) begin
-      if (pause > 0) begin
+      if (test_name == "tmax" && next % 128 == 0 && next > 0 && next < send_count) begin
+        fab_wr_tvalid <= next / 128 == plan_block && cycle == plan_cycle;
+        fab_wr_tdata  <= send_data[next];
+        fab_wr_tlast  <= send_last[next];
+      end else if (pause > 0) begin
         pause--;
         fab_wr_tvalid <= 1'b0;
       end else if (gaps != 0 && $urandom_range(99) < gaps) begin
@@ -299,6 +363,24 @@ module ece_wr_path_tb;
   int last_sent [MAX_BLOCKS];
   int idle_ready = 0;
   int quiet = 0;
+  int unknown_outputs = 0;
+  bit reset_done = 1'b0;
+
+  // Every output but tdata is known from the end of the power-on reset, which
+  // starts from unknown state in a four-state simulator
+  always @(negedge clk) begin
+    if (!rst_ports) begin
+      reset_done = 1'b1;
+    end
+    if (reset_done
+        && $isunknown({fab_wr_tready, mc_wr_tvalid, mc_wr_tlast, evt_coded, evt_raw, evt_frame})) begin
+      if (unknown_outputs < 4) begin
+        $display("unknown output at cycle %0d: tready %b, tvalid %b, tlast %b, events %b%b%b", cycle,
+                 fab_wr_tready, mc_wr_tvalid, mc_wr_tlast, evt_coded, evt_raw, evt_frame);
+      end
+      unknown_outputs++;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_ports) begin
@@ -369,8 +451,15 @@ module ece_wr_path_tb;
                first_sent[0] - last_accept[0], last_sent[0] - last_accept[0]);
     end
     $display("events: %0d coded, %0d raw, %0d frame", coded_events, raw_events, frame_events);
+    if (test_name == "tmax") begin
+      $display("tmax plans: %0d of %0d blocks, %0d not taken as planned", plans, blocks - 1, plan_misses);
+    end
     pass = block_out == blocks && received == mem_count && errors == 0
-        && frame_events == frame_expected && enable_errors == 0 && idle_ready == 0;
+        && frame_events == frame_expected && enable_errors == 0 && idle_ready == 0
+        && unknown_outputs == 0 && plan_misses == 0;
+    if (test_name == "tmax") begin
+      pass = pass && plans == blocks - 1;
+    end
     if (test_name == "reset") begin
       pass = pass && coded_events + raw_events >= blocks - skipped;
     end else begin
@@ -381,6 +470,9 @@ module ece_wr_path_tb;
     end
     if (idle_ready != 0) begin
       $display("ready high for %0d idle cycles", idle_ready);
+    end
+    if (unknown_outputs != 0) begin
+      $display("%0d cycles with an unknown output after reset", unknown_outputs);
     end
     if (pass) begin
       $display("BENCH PASS");
