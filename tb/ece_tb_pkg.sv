@@ -27,7 +27,7 @@ package ece_tb_pkg;
 
   localparam int BLOCK_BEATS     = 128;
   localparam int BLOCK_VALUES    = 2048;
-  localparam int MIN_CODED_BEATS = 72;
+  localparam int MIN_CODED_BEATS = 76;
   localparam int SIZE_START      = 1744;
   localparam int SIZE_LIMIT      = 16384;
   localparam int TAKE_BITS       = 48;
@@ -558,6 +558,20 @@ package ece_tb_pkg;
             end
           end
         endcase
+      end
+      return fab;
+    endfunction
+
+    // Escapes in the first values of a block, and one frequent bin after them
+    static function ece_tb_block make_escape_head(ece_tb_random random, int escapes, bit [7:0] maximum,
+                                                  string name);
+      ece_tb_block fab;
+      fab = new(name);
+      for (int s = 0; s < BLOCK_BEATS; s++) begin
+        fab.add('0, s == BLOCK_BEATS - 1);
+      end
+      for (int v = 0; v < BLOCK_VALUES; v++) begin
+        fab.set_value(v, make_value(random, exponent_of(random, (v < escapes) ? 63 : 0, maximum)));
       end
       return fab;
     endfunction

@@ -1058,8 +1058,10 @@ module milos_ece_tb;
   task automatic run_formats();
     int          counts[$];
     int          value_bins[$];
+    int          escape_heads[$];
     ece_tb_block fab;
 
+    escape_heads = '{1023, 1023, 255, 255};
     power_on(100, 16);
     configure(2'b11, 8'h7F);
     loopback = 1;
@@ -1092,6 +1094,14 @@ module milos_ece_tb;
     end
     for (int kind = 0; kind < KIND_COUNT; kind++) begin
       fab = ece_tb_maker::make_block(random, kind, 8'h7F, $sformatf("kind %0d block", kind));
+      send_write(fab);
+      send_read(fab, 8'h7F);
+    end
+
+    // Escape heads of 10 bits for 64 steps and of 12 bits for 16 steps
+    foreach (escape_heads[i]) begin
+      fab = ece_tb_maker::make_escape_head(random, escape_heads[i], 8'h7F,
+                                           $sformatf("head of %0d escapes", escape_heads[i]));
       send_write(fab);
       send_read(fab, 8'h7F);
     end
@@ -1213,6 +1223,18 @@ module milos_ece_tb;
     end
     wait_drain(40000, "dr9_bin0");
 
+    // Short mc_wr stalls that hold an encode while the next tables wait for its half
+    mc_wr_sink.set_mode(READY_BURST, 128, 3, 120);
+    send_case_write(fab, mem, " with mc_wr stalls");
+    wait_drain(40000, "dr9_bin0 with mc_wr stalls");
+
+    // mc_wr held low while the next blocks fill every write slot
+    mc_wr_sink.set_mode(READY_HOLD);
+    send_case_write(fab, mem, " behind a held mc_wr");
+    wait_clk(700);
+    mc_wr_sink.set_mode(READY_ALWAYS);
+    wait_drain(40000, "dr9_bin0 behind a held mc_wr");
+
     load_case("short_coded", fab, mem, maximum);
     set_tmax(maximum);
     send_case_write(fab, mem, " pass 0");
@@ -1252,6 +1274,23 @@ module milos_ece_tb;
     return item;
   endfunction
 
+  // Header beat with the same length for every lane and a word total that need not agree
+  function automatic ece_tb_block with_header(ece_tb_block item, int lane_length, int total, string name);
+    bit [191:0] lengths_field;
+    bit [255:0] header;
+    for (int l = 0; l < 16; l++) begin
+      lengths_field[12 * l +: 12] = 12'(lane_length);
+    end
+    header = '0;
+    header[255:224] = {10'h0, 3'(total % 8), 11'(total), 8'h7F};
+    for (int k = 0; k < 6; k++) begin
+      header[32 * (6 - k) +: 32] = lengths_field[32 * k +: 32];
+    end
+    item.name = name;
+    item.beat[item.size() - 1] = header;
+    return item;
+  endfunction
+
   task automatic framing_write(input ece_tb_block item, input string label);
     ece_tb_block good;
     clear_status();
@@ -1273,9 +1312,7 @@ module milos_ece_tb;
     good = ece_tb_maker::make_block(random, KIND_TYPICAL, 8'h7F, {label, " then good"});
     send_read(good, 8'h7F);
     wait_drain(20000, label);
-    if (frame_error) begin
-      check_status(STATUS_READY | STATUS_RD_FRAME, {label, " STATUS"});
-    end
+    check_status(STATUS_READY | (frame_error ? STATUS_RD_FRAME : 32'h0), {label, " STATUS"});
   endtask
 
   task automatic run_framing();
@@ -1284,7 +1321,13 @@ module milos_ece_tb;
     ece_tb_block other;
     ece_tb_block item;
     ece_tb_block cut;
+    int          short_counts[$];
+    int          header_lengths[$];
+    int          header_totals[$];
 
+    short_counts = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 16, 20};
+    header_lengths = '{0, 40, 4095, 2048};
+    header_totals = '{0, 32, 2047, 1024};
     power_on(100, 16);
     configure(2'b11, 8'h7F);
     loopback = 1;
@@ -1307,11 +1350,25 @@ module milos_ece_tb;
     item = beats_of(fab, 150, "read block of 150 beats");
     cut = beats_of(fab, 128, "first 128 beats");
     framing_read(item, cut, EXPECT_EXACT, 1, "mc_rd 150 beats");
+    framing_read(beats_of(fab, 129, "read block of 129 beats"), beats_of(fab, 128, "first 128 beats"), EXPECT_EXACT, 1,
+                 "mc_rd 129 beats");
 
     fab = ece_tb_maker::make_block(random, KIND_TYPICAL, 8'h7F, "short read");
     coded = ece_tb_coder::encode(fab, 8'h7F);
     framing_read(beats_of(coded, 60, "read block of 60 beats"), null, EXPECT_NONE, 1, "mc_rd 60 beats");
     framing_read(beats_of(coded, 71, "read block of 71 beats"), null, EXPECT_NONE, 1, "mc_rd 71 beats");
+
+    // Blocks that end while the decode tables of their first beat are being built
+    foreach (short_counts[i]) begin
+      framing_read(beats_of(coded, short_counts[i], $sformatf("read block of %0d beats", short_counts[i])), null,
+                   EXPECT_NONE, 1, $sformatf("mc_rd %0d beats", short_counts[i]));
+    end
+    for (int count = 21; count < MIN_CODED_BEATS; count++) begin
+      item = beats_of(coded, count, $sformatf("read block of %0d beats", count));
+      item.mode = EXPECT_NONE;
+      mc_rd_source.queue.push_back(item);
+    end
+    framing_read(beats_of(coded, 75, "read block of 75 beats"), null, EXPECT_NONE, 1, "mc_rd 21 to 75 beats");
 
     other = ece_tb_coder::encode(ece_tb_maker::make_block(random, KIND_NARROW, 8'h7F, "merged second"), 8'h7F);
     item = new("two blocks merged by a lost TLAST");
@@ -1327,15 +1384,23 @@ module milos_ece_tb;
     end
     framing_read(item, cut, EXPECT_EXACT, 1, "mc_rd merged blocks");
 
-    // Corrupt coded blocks still give 128 beats, with stale rows in both read slots past their end
+    // Short and corrupt blocks with stale rows in both read slots past their end
     for (int b = 0; b < 2; b++) begin
       fab = ece_tb_maker::make_block(random, KIND_RANDOM, 8'h7F, $sformatf("stale raw block %0d", b));
       framing_read(beats_of(fab, 128, "128 random beats"), beats_of(fab, 128, "128 beats"), EXPECT_EXACT, 0,
                    "mc_rd random raw block");
     end
+    framing_read(beats_of(coded, 72, "coded block cut to 72 beats"), null, EXPECT_NONE, 1, "mc_rd 72 beats");
+    framing_read(beats_of(coded, 75, "coded block cut to 75 beats"), null, EXPECT_NONE, 1, "mc_rd 75 beats");
     fab = ece_tb_maker::make_block(random, KIND_TYPICAL, 8'h7F, "corrupt source");
-    framing_read(beats_of(coded, 72, "coded block cut to 72 beats"), null, EXPECT_ANY, 0, "mc_rd 72 beats");
+    framing_read(beats_of(coded, MIN_CODED_BEATS, "coded block cut to 76 beats"), null, EXPECT_ANY, 0,
+                 "mc_rd 76 beats");
     framing_read(beats_of(fab, 127, "127 fabric beats"), null, EXPECT_ANY, 0, "mc_rd 127 fabric beats");
+    foreach (header_lengths[i]) begin
+      item = with_header(beats_of(coded, 100, "coded block cut to 100 beats"), header_lengths[i], header_totals[i],
+                         $sformatf("100 beats with lane lengths %0d", header_lengths[i]));
+      framing_read(item, null, EXPECT_ANY, 0, $sformatf("mc_rd header with lane lengths %0d", header_lengths[i]));
+    end
     item = beats_of(fab, 128, "128 beats as raw");
     framing_read(item, beats_of(fab, 128, "128 beats"), EXPECT_EXACT, 0, "mc_rd 128 beats");
     clear_status();

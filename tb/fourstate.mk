@@ -1,0 +1,37 @@
+# ============================================================================
+# fourstate.mk  Four-state reset run of the top-level testbench
+# ============================================================================
+
+ifndef SIM
+include tools/tools.mk
+endif
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+FOURSTATE_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_CELLS ?= tb/cells/ICGx2_ASAP7_75t_L.sv
+FOURSTATE_FILES := $(FOURSTATE_RTL) $(wildcard tb/macros/*.sv) $(FOURSTATE_CELLS) tb/ece_tb_pkg.sv tb/milos_ece_tb.sv
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+FOURSTATE_DIR   ?= build/fourstate
+FOURSTATE_TEST  ?= reset_both
+FOURSTATE_SEEDS ?= 1 2 3
+
+.PHONY: fourstate
+
+# Every seed starts reg_clk at another phase against clk
+fourstate:
+	mkdir -p $(FOURSTATE_DIR)
+	status=0; \
+	for seed in $(FOURSTATE_SEEDS); do \
+	  log=$(FOURSTATE_DIR)/$(FOURSTATE_TEST)_$$seed.log; \
+	  $(SIM) $(SIM_FLAGS) $(SIM_FOURSTATE_FLAGS) --top milos_ece_tb --seed $$seed $(FOURSTATE_FILES) \
+	    +test=$(FOURSTATE_TEST) +seed=$$seed > $$log 2>&1; \
+	  tb/fourstate_check.sh $$log || status=1; \
+	done; \
+	exit $$status
