@@ -65,6 +65,7 @@ lint:
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include tb/fourstate.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -76,4 +77,4 @@ model_check:
 signoff_ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_function
 
-ci: model_check signoff_ci synth placed check_floorplan_bad early_placed
+ci: model_check signoff_ci fourstate synth placed check_floorplan_bad early_placed cts

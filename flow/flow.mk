@@ -90,3 +90,26 @@ check_floorplan_bad: $(FLOW_RESULTS)/6_detail_place.odb flow/tests/bad_floorplan
 	grep -E "^(PASS|FAIL|check_floorplan)" $(FLOW_LOGS)/check_floorplan_bad.log
 
 placed: detail_place layout_timing layout_picture check_floorplan
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+.PHONY: cts global_route detail_route routed
+
+FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl
+
+cts:          $(FLOW_RESULTS)/7_cts.odb
+global_route: $(FLOW_RESULTS)/8_grt.odb
+detail_route: $(FLOW_RESULTS)/9_route.odb
+
+$(FLOW_RESULTS)/7_cts.odb: $(FLOW_RESULTS)/6_detail_place.odb flow/cts.tcl flow/corners.tcl
+	$(call run_stage,flow/cts.tcl,7_cts)
+
+$(FLOW_RESULTS)/8_grt.odb: $(FLOW_RESULTS)/7_cts.odb flow/global_route.tcl
+	$(call run_stage,flow/global_route.tcl,8_grt)
+
+$(FLOW_RESULTS)/9_route.odb: $(FLOW_RESULTS)/8_grt.odb flow/detail_route.tcl
+	$(call run_stage,flow/detail_route.tcl,9_route)
+
+routed: detail_route

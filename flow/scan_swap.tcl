@@ -43,10 +43,74 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties SE of each inferred gate low, which stops the clock of its
+# registers in shift. Each tied SE moves to scan_en, and repair gives the net
+# its buffer tree. The root gates already take scan_en or test_mode.
+set gates_enabled 0
+set ties_removed  0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net ne "NULL" && $tie_net eq $scan_enable} {
+    continue
+  }
+  set tie {}
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+      }
+    }
+    if {$tie eq {} || ![string match TIE* [[$tie getMaster] getName]]} {
+      continue
+    }
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates_enabled
+
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbNet_destroy $tie_net
+    odb::dbInst_destroy $tie
+    incr ties_removed
+  }
+}
+
+# No gate may keep a constant test enable
+set constant_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    incr constant_enables
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      incr constant_enables
+    }
+  }
+}
+if {$constant_enables > 0} {
+  error "$constant_enables clock gates keep a constant SE"
+}
+
 global_connect
 
 set report [open $reports/scan_swap.rpt w]
 puts $report [format "%-24s %8d" "flops swapped" $swapped]
+puts $report [format "%-24s %8d" "clock gates on scan_en" $gates_enabled]
+puts $report [format "%-24s %8d" "ties removed" $ties_removed]
+puts $report [format "%-24s %8d" "constant gate enables" $constant_enables]
 close $report
 
 save_stage 2_scan_swap

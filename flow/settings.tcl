@@ -151,3 +151,20 @@ set clock_layers    {M4 M7}
 # Clock wires are estimated on M5, where the tree is routed, in place of the
 # platform's average, which is over twice the resistance of M5.
 set clock_wire_layer M5
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Fast corner, FF 0.77 V 0 C, for hold. The macros have one view, which
+# serves both corners under their 10% derate.
+set fast_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffer    BUFx12_ASAP7_75t_L
+set clock_max_skew  30
+set clock_max_slew  60
+set hold_margin     5
