@@ -33,7 +33,7 @@ what has been run, and names the run.
      - Length max(1, 11 - msb(c)), and no escape code when the escape total is
        0 (specification section 2.3).
      - model test DR-1 sweep; bench run formats (dr1_edges)
-     - open
+     - passed: model test sweep, bench formats
    * - DR-2
      - Zeros escaped at 10 bits, so a block with a 768-zero tail needed five
        refill words a step and took 137 to 143 cycles.
@@ -41,15 +41,15 @@ what has been run, and names the run.
      - Exponent 0 has bin 62, all lanes stall together, the cycle model fixes
        the take threshold and FIFO depths (sections 2.2, 6.2, 6.4).
      - cycle model; bench run zero_runs
-     - open
+     - passed: cycle model, bench zero_runs (128.00 both ways)
    * - DR-3
      - With the root gates closed through reset, the gated registers never saw
        their synchronous reset, and tready came out unknown.
      - serious
      - Root gates held open during reset and eight cycles after, handshake
        outputs cleared by the reset itself (section 4.3).
-     - four-state run without traffic; bench runs reset_core, reset_both
-     - open
+     - four-state run of reset_both (make fourstate); bench runs reset_core, reset_both
+     - passed: four-state reset_both, seeds 1 to 3
    * - DR-4
      - A beat offered on the wake edge was counted by the fabric but never
        clocked in, and a wake flop beside the root broke the port-register
@@ -58,7 +58,7 @@ what has been run, and names the run.
      - tvalid captured by an ungated port register, tready only for an edge on
        which the gated clock runs, the gate open a cycle after each beat.
      - bench run gaps; sign-off port skew after the first clock tree
-     - open
+     - bench gaps passed; port skew not run
    * - DR-5
      - After a lone rst_n pulse the core's configuration returned to its
        defaults while the register side still read the written values.
@@ -66,7 +66,7 @@ what has been run, and names the run.
      - The core waits for a complete configuration transfer after rst_n before
        it accepts a block (section 4.4).
      - bench runs reset_core, reset_offsets
-     - open
+     - passed: bench reset_core, reset_offsets
    * - DR-6
      - Two rows of eight tables with their lanes needed about 199 um against a
        150 um core, and the cell area was near 12,000 um2.
@@ -74,7 +74,7 @@ what has been run, and names the run.
      - Outline re-estimated near 157 x 236 um, tables in facing pairs of
        columns, one shared write register set.
      - global placement of the trial netlist, density map, early sign-off
-     - open
+     - passed: run 2 placement, run 3 early sign-off
    * - DR-7
      - Every SRAM input failed hold at FF by a scan flop at the pin, needing
        7,500 or more delay buffers.
@@ -82,7 +82,7 @@ what has been run, and names the run.
      - SRAM clock pins on earlier taps, so hold is met by skew; shared trunk
        for the table write data.
      - trial clock tree with fast-corner hold repair; sign-off timing at FF
-     - open
+     - open: early taps not built, 12,103 hold cells
    * - DR-8
      - Port registers on clk_wr, clk_rd and the ungated branch landed 84 to
        133 ps apart against a 34 ps bar.
@@ -90,28 +90,28 @@ what has been run, and names the run.
      - The clock tree balances all three branches to one latency at the port
        registers.
      - sign-off clocks check (port skew) on the first routed layout
-     - open
+     - tree: -7.6 to +14.5 ps; routed: not run
    * - DR-9
      - The last lookups of one block ran into the writes of the block after
        next into the same table half.
      - lesser
      - T1 waits for the T2 pipeline of that half to drain (section 5.3).
      - bench run tables (dr9_bin0)
-     - open
+     - passed: bench tables
    * - DR-10
      - A later block's table beat and trailer overwrote captures still
        waiting.
      - lesser
      - Captures held for each slot (section 6.1).
-     - bench run short_blocks (short_coded)
-     - open
+     - bench run tables (short_coded)
+     - passed: bench tables
    * - DR-11
      - The emitter FIFO was sized for too few words, while the trailer and
        dense steps reach about 124 words.
      - lesser
      - The cycle model sizes the FIFO.
      - cycle model peak occupancy against the RTL depth
-     - open
+     - passed: FIFO peak 104 of 128 words
    * - DR-12
      - The word-count compare of the respin needs the lanes' word count and
        the header total registered together.
@@ -119,14 +119,14 @@ what has been run, and names the run.
      - Both registered at block end, the size sum in a register, spare XOR and
        XNOR gates near the register port and word counters.
      - dry run of the respin script counting spare gates
-     - open
+     - registers in RTL; respin dry run not done
    * - DR-13
      - A memory-side block of more than 128 beats, or two merged by a lost
        tlast, overran the slot row counter.
      - lesser
      - Cut at 128 beats, dropped to tlast, sticky RD_FRAME (section 6.5).
      - bench run framing
-     - open
+     - passed: bench framing
    * - SR-1
      - The reset pulled fab_rd_tvalid and fab_wr_tready low asynchronously,
        just before a running neighbour's capture edge.
@@ -135,7 +135,7 @@ what has been run, and names the run.
        register one step before the logic (section 4.3).
      - bench runs reset_core, reset_reg; structure of the reset crossing in
        sign-off
-     - open
+     - passed: bench reset_core, reset_reg
    * - SR-2
      - A reset of clk alone after 50 beats of a block left the fabric sending
        78 more, which an ingest counting 128 beats misframed for ever.
@@ -143,7 +143,7 @@ what has been run, and names the run.
      - Neighbours restart at a first beat, and both inputs drop misframed
        blocks and realign on tlast (sections 4.4, 5.5, 6.5).
      - bench runs reset_core, framing
-     - open
+     - passed: bench reset_core, framing
    * - SR-3
      - A reset of the register domain alone left the core on the old
        configuration, or with a torn value when it met a transfer.
@@ -151,12 +151,12 @@ what has been run, and names the run.
      - Transfers repeat continuously and the held data is not reset, changing
        only after the core has seen the request fall (section 4.4).
      - bench runs reset_reg, reset_offsets
-     - open
+     - passed: bench reset_reg, reset_offsets
    * - SR-4
      - With 76-beat constant blocks, a third block was written into a slot
        whose rows the reader still needed.
      - serious
      - mc_rd_tready low unless a slot is free, and a slot freed only after its
        last needed row is read (section 6.1).
-     - bench runs short_blocks, gaps (stalled fab_rd_tready)
-     - open
+     - bench runs tables, gaps (stalled fab_rd_tready)
+     - passed: bench tables, gaps

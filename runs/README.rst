@@ -57,3 +57,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - not judged
      - as run 2
      - early_signoff.rst
+   * - 4
+     - clock tree with repair
+     - cts
+     - +3.0
+     - 0
+     - +11.5 SS, +4.8 FF
+     - not run
+     - not run
+     - 12,103 hold cells added
+     - first_clock_tree.rst
