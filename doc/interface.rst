@@ -82,7 +82,10 @@ While a write block completes after its enable has fallen, fab_wr_tready is
 high only every other cycle, so that a first beat of a new block is never
 taken after the enable is seen low.
 The write path takes TMAX at the first beat of each block, so a change of TMAX
-during a block applies from the next block.
+during a block applies from the next block. Because fab_wr_tready is a
+register, the enable and the maximum for a first beat are both taken in the
+cycle before the beat transfers, so they always come from the same
+configuration transfer.
 
 2.4 Misframed blocks
 --------------------
