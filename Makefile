@@ -75,6 +75,6 @@ model_check:
 	python3 model/test_format.py
 
 signoff_ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function
 
 ci: model_check signoff_ci fourstate synth placed check_floorplan_bad early_placed cts
