@@ -22,7 +22,7 @@ FOURSTATE_DIR   ?= build/fourstate
 FOURSTATE_TEST  ?= reset_both
 FOURSTATE_SEEDS ?= 1 2 3
 
-.PHONY: fourstate
+.PHONY: fourstate fourstate_bad
 
 # Every seed starts reg_clk at another phase against clk
 fourstate:
@@ -35,3 +35,28 @@ fourstate:
 	  tb/fourstate_check.sh $$log || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+
+FOURSTATE_BAD_DIR   ?= build/fourstate_bad
+FOURSTATE_BAD_PATCH ?= tb/tests/fourstate_ready_reset.patch
+
+# The patch goes into a copy of the RTL. The target passes only when every
+# seed fails on an unknown output.
+fourstate_bad:
+	rm -rf $(FOURSTATE_BAD_DIR)
+	mkdir -p $(FOURSTATE_BAD_DIR)
+	cp --parents $(FOURSTATE_RTL) $(FOURSTATE_BAD_DIR)
+	patch --batch --forward -p1 -d $(FOURSTATE_BAD_DIR) < $(FOURSTATE_BAD_PATCH)
+	@if $(MAKE) --no-print-directory -f tb/fourstate.mk fourstate FOURSTATE_DIR=$(FOURSTATE_BAD_DIR)/logs \
+	    FOURSTATE_RTL="$(addprefix $(FOURSTATE_BAD_DIR)/,$(FOURSTATE_RTL))"; then \
+	  echo "FOURSTATE BAD FAIL: the check passed the patched RTL"; exit 1; \
+	fi
+	@for seed in $(FOURSTATE_SEEDS); do \
+	  log=$(FOURSTATE_BAD_DIR)/logs/$(FOURSTATE_TEST)_$$seed.log; \
+	  grep -qE '^BENCH ERROR .* unknown' $$log \
+	    || { echo "FOURSTATE BAD FAIL: $$log fails on no unknown output"; exit 1; }; \
+	done
+	@echo "FOURSTATE BAD PASS: every seed fails on an unknown output with $(FOURSTATE_BAD_PATCH)"
