@@ -65,7 +65,9 @@ lint:
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/checks.mk
 -include tb/fourstate.mk
+-include tb/scan/scan.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
