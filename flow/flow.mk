@@ -15,6 +15,9 @@ export FLOW_HOME FLOW_RESULTS FLOW_NETLIST FLOW_SDC
 # Pictures come from OpenROAD itself, which reads the layout as DEF
 VIEWER       ?= openroad -no_splash -exit
 
+# KLayout's Python for the GDS merge
+PYTHON_EXE   ?= python3
+
 LAYOUT       := $(PNR) $(PNR_FLAGS)
 FLOW_LOGS    := $(FLOW_RESULTS)/logs
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl
@@ -23,7 +26,7 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl
 run_stage = mkdir -p $(FLOW_LOGS) && $(LAYOUT) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 \
             || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
 
-.PHONY: floorplan scan_swap place scan_stitch repair detail_place \
+.PHONY: floorplan scan_swap place spares scan_stitch repair detail_place \
         layout_timing layout_picture check_floorplan check_floorplan_bad \
         trial_route placed
 
@@ -34,6 +37,7 @@ run_stage = mkdir -p $(FLOW_LOGS) && $(LAYOUT) $(1) > $(FLOW_LOGS)/$(2).log 2>&1
 floorplan:    $(FLOW_RESULTS)/1_floorplan.odb
 scan_swap:    $(FLOW_RESULTS)/2_scan_swap.odb
 place:        $(FLOW_RESULTS)/3_place.odb
+spares:       $(FLOW_RESULTS)/3_spares.odb
 scan_stitch:  $(FLOW_RESULTS)/4_scan_stitch.odb
 repair:       $(FLOW_RESULTS)/5_repair.odb
 detail_place: $(FLOW_RESULTS)/6_detail_place.odb
@@ -48,7 +52,10 @@ $(FLOW_RESULTS)/2_scan_swap.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_scan_swap.odb flow/place.tcl
 	$(call run_stage,flow/place.tcl,3_place)
 
-$(FLOW_RESULTS)/4_scan_stitch.odb: $(FLOW_RESULTS)/3_place.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_spares.odb: $(FLOW_RESULTS)/3_place.odb flow/spares.tcl
+	$(call run_stage,flow/spares.tcl,3_spares)
+
+$(FLOW_RESULTS)/4_scan_stitch.odb: $(FLOW_RESULTS)/3_spares.odb flow/scan_stitch.tcl
 	$(call run_stage,flow/scan_stitch.tcl,4_scan_stitch)
 
 $(FLOW_RESULTS)/5_repair.odb: $(FLOW_RESULTS)/4_scan_stitch.odb flow/repair.tcl
@@ -95,13 +102,16 @@ placed: detail_place layout_timing layout_picture check_floorplan
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-.PHONY: cts global_route detail_route routed
+.PHONY: cts global_route detail_route eco finish routed gds
 
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl
 
 cts:          $(FLOW_RESULTS)/7_cts.odb
 global_route: $(FLOW_RESULTS)/8_grt.odb
 detail_route: $(FLOW_RESULTS)/9_route.odb
+eco:          $(FLOW_RESULTS)/10_eco.odb
+finish:       $(FLOW_RESULTS)/11_finish.odb
+gds:          $(FLOW_RESULTS)/milos_ece.gds
 
 $(FLOW_RESULTS)/7_cts.odb: $(FLOW_RESULTS)/6_detail_place.odb flow/cts.tcl flow/corners.tcl
 	$(call run_stage,flow/cts.tcl,7_cts)
@@ -112,4 +122,62 @@ $(FLOW_RESULTS)/8_grt.odb: $(FLOW_RESULTS)/7_cts.odb flow/global_route.tcl
 $(FLOW_RESULTS)/9_route.odb: $(FLOW_RESULTS)/8_grt.odb flow/detail_route.tcl
 	$(call run_stage,flow/detail_route.tcl,9_route)
 
-routed: detail_route
+$(FLOW_RESULTS)/10_eco.odb: $(FLOW_RESULTS)/9_route.odb flow/eco.tcl
+	$(call run_stage,flow/eco.tcl,10_eco)
+
+$(FLOW_RESULTS)/11_finish.odb: $(FLOW_RESULTS)/10_eco.odb flow/finish.tcl
+	$(call run_stage,flow/finish.tcl,11_finish)
+
+$(FLOW_RESULTS)/milos_ece_final.def $(FLOW_RESULTS)/milos_ece_final.v: $(FLOW_RESULTS)/11_finish.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout merges the cells' GDS into the routed DEF. The SRAMs are abstract
+# macros with no layout, so they stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_RESULTS)/milos_ece.gds: $(FLOW_RESULTS)/milos_ece_final.def
+	mkdir -p $(FLOW_LOGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_RESULTS)/milos_ece.lyt \
+	  --lef-files $(GDS_LEFS) \
+	  --reference-dir $(FLOW_RESULTS) \
+	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=milos_ece \
+	  -rd in_def=$(FLOW_RESULTS)/milos_ece_final.def \
+	  -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_RESULTS)/milos_ece.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py \
+	  >> $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }
+	grep -q "ERROR" $(FLOW_LOGS)/gds.log && { grep ERROR $(FLOW_LOGS)/gds.log; rm -f $@; exit 1; } || true
+
+routed: gds
+
+# ----------------------------------------------------------------------------
+# Views for integration
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+
+HANDOFF     := $(FLOW_RESULTS)/handoff
+HANDOFF_SDC := $(HANDOFF)/milos_ece_model.sdc
+
+handoff: $(FLOW_RESULTS)/11_finish.odb $(FLOW_RESULTS)/milos_ece.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	grep -v "^set_driving_cell" $(FLOW_SDC) > $(HANDOFF_SDC)
+	for corner in slow fast; do \
+	  export FLOW_CORNER=$$corner FLOW_HANDOFF_SDC=$(HANDOFF_SDC); \
+	  $(call run_stage,flow/handoff.tcl,handoff_$$corner) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/milos_ece.gds $(HANDOFF)/milos_ece.gds

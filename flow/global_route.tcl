@@ -9,7 +9,6 @@ load_stage_corners 7_cts
 set_propagated_clock [all_clocks]
 
 global_route \
-  -guide_file $results/8_grt.guide \
   -congestion_report_file $reports/global_route_congestion.rpt \
   -allow_congestion \
   -verbose
@@ -29,6 +28,8 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $reports/global_route_congestion.rpt
+
+write_guides $results/8_grt.guide
 
 estimate_parasitics -global_routing
 corner_slacks $report "repaired"

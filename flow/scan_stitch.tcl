@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_place
+load_stage 3_spares
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -129,6 +129,33 @@ set place_density   0.65
 set place_seed      1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every square of logic gets each spare gate type, a spare scan flop on each
+# clock and a tie cell for their inputs. Sets are repeated in each square
+# until the spares reach spare_share of the placed cell area, which leaves
+# room for the growth of the cell area through the tree and hold repair.
+set spare_square    25.0
+set spare_share     0.026
+set spare_gates {
+  INVx2_ASAP7_75t_L   BUFx2_ASAP7_75t_L   NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AND2x2_ASAP7_75t_L  OR2x2_ASAP7_75t_L   AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L  XNOR2x2_ASAP7_75t_L
+}
+set spare_flop      SDFHx1_ASAP7_75t_L
+set spare_clocks    {clk reg_clk}
+set spare_tie       TIELOx1_ASAP7_75t_L
+
+# Extra XOR and XNOR gates beside the register port and the decoder's word
+# counters, where the sticky word-count status of a later revision will go
+#                  registers                        XOR  XNOR
+set spare_extra {
+                   u_control.u_reg_access.*         6    6
+                   u_rd.u_control.words_taken*      12   12
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -153,6 +180,20 @@ set clock_layers    {M4 M7}
 set clock_wire_layer M5
 
 # ----------------------------------------------------------------------------
+# ECO and fill
+# ----------------------------------------------------------------------------
+
+# The routed ECO repairs to a small margin, which extraction and sign-off's
+# own parasitics may take back
+set eco_setup_margin 3
+set eco_hold_margin  3
+set filler_cells     {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
 
@@ -168,3 +209,9 @@ set clock_buffer    BUFx12_ASAP7_75t_L
 set clock_max_skew  30
 set clock_max_slew  60
 set hold_margin     5
+
+# SRAM clock pins hang on ungated taps that lead the registers' mean arrival
+# by about 80 ps at the slow corner, some 45 ps at the fast one, which covers
+# the SRAMs' 50 ps input hold less a flop's clock-to-output
+set sram_clock_pins {clk wclk rclk}
+set sram_clock_lead 80

@@ -1,0 +1,65 @@
+# ============================================================================
+# eco.tcl  Last timing repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners 9_route
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+# Extraction reaches the timer through a SPEF, the same at both corners,
+# since the kit has one set of extraction rules
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/10_eco.spef
+  read_spef $::results/10_eco.spef
+}
+extract
+
+set report [open $reports/eco.rpt w]
+corner_slacks $report "routed"
+
+proc worst {side} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack] 0]
+    if {$path ne {}} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+
+# Only a layout that misses setup or hold is touched. Each new or resized
+# cell is placed and its nets are routed again, the rest keeps its wires.
+set cells_before [llength [$block getInsts]]
+if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 0
+  extract
+}
+puts $report [format "%-26s %8d" "cells added by the ECO" [expr {[llength [$block getInsts]] - $cells_before}]]
+corner_slacks $report "after ECO"
+port_spread $report clk [get_ports {fab_* mc_*}]
+port_spread $report reg_clk [get_ports reg_*]
+close $report
+report_tns -digits 1 >> $reports/eco.rpt
+report_tns -min -digits 1 >> $reports/eco.rpt
+
+save_stage 10_eco
