@@ -38,3 +38,17 @@ LINT_FLAGS   := sim --lint-only -Wall
 
 EQUIV        := eqcheck
 EQUIV_FLAGS  := --threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Power check
+# ----------------------------------------------------------------------------
+
+# The power runs simulate the layout netlist with the kit's cell models and
+# no timing checks. Registers start at zero, because the window needs known
+# values only. The four-state run checks the reset from an unknown state.
+POWER_THREADS   := 4
+POWER_SIM_FLAGS := sim --threads $(POWER_THREADS) -nospecify --x-initial 0 -initreg 0 --seed 1
+POWER_PNR_FLAGS := -no_splash -exit -threads $(POWER_THREADS)
+
+# $(call simulate_netlist,TOPS,FILES,PLUSARGS)
+simulate_netlist = $(SIM) $(POWER_SIM_FLAGS) $(foreach top,$(1),--top $(top)) $(2) $(3)

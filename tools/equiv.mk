@@ -1,0 +1,117 @@
+# ============================================================================
+# equiv.mk  Equivalence of the layout netlist and the RTL
+# ============================================================================
+
+ifndef EQUIV
+include tools/tools.mk
+endif
+
+FLOW_HOME     ?= /opt/orfs/flow
+
+EQUIV_TOP     ?= milos_ece
+EQUIV_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_NETLIST ?= build/flow/milos_ece_final.v
+EQUIV_HINTS   ?= build/syn/hints
+EQUIV_DIR     ?= build/equiv
+
+EQUIV_THREADS := 4
+EQUIV_WALL_S  := 1800
+EQUIV_RSS_GB  := 24
+
+EQUIV_JOB     := tools/equiv.yaml
+EQUIV_COPY    := python3 tools/equiv_netlist.py
+EQUIV_REF     := $(SYNTH) ref
+
+# The scan outputs come from the chain ends after stitching but from tie
+# cells in the RTL, so they are taken off both designs
+EQUIV_REMOVED := scan_out
+
+# The fault moves the first cell input on reg_req to reg_we, so reg_ack
+# follows reg_we in place of the request
+EQUIV_FAULT   := reg_req reg_we
+
+.PHONY: equiv equiv_bad
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The same SS libraries as synthesis, LVT first and the macros last
+EQUIV_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS     = $(foreach vt,L R SL,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+                   AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib \
+                   SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)) \
+                 $(EQUIV_LIB_DIR)/fakeram7_128x64.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+
+equiv_empty    :=
+equiv_space    := $(equiv_empty) $(equiv_empty)
+equiv_comma    := ,
+
+# ----------------------------------------------------------------------------
+# Reference
+# ----------------------------------------------------------------------------
+
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL) tools/equiv.mk
+	mkdir -p $(@D)
+	$(EQUIV_REF) --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED)) --findings $(@D)/ref.found -o $@ $(EQUIV_RTL) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+
+# $(call equiv_job,NAME) writes NAME.yaml for the candidate in/NAME.v.
+# The checker refuses a path through a link, and build/ can be one, so the
+# hints are given by their real path.
+equiv_job = { cat $(EQUIV_JOB); \
+  echo; \
+  echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/$(1).v', 'in/ref.v.boxes']"; \
+  echo "liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBS)))]"; \
+  echo "hints: ['$$(readlink -f $(EQUIV_HINTS))']"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+  echo "budget_rss_gb: $(EQUIV_RSS_GB)"; \
+  echo "report_json: $(1)_report.json"; \
+  echo "log_file: $(1)_detail.log"; \
+  } > $(EQUIV_DIR)/$(1).yaml
+
+# $(call equiv_run,NAME) leaves the checker's exit code in the shell variable
+# status. The checker runs in the real folder, with its inputs one below.
+equiv_run = cd "$$(readlink -f $(EQUIV_DIR))" || exit 1; \
+  status=0; \
+  $(EQUIV) --config $(1).yaml > $(1).log 2>&1 || status=$$?; \
+  grep -h "Verdict" $(1).log || echo "no verdict in $(EQUIV_DIR)/$(1).log"; \
+  grep -ho '"resources":{[^}]*}' $(1)_report.json || true
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Only exit 0 with an EQUIVALENT verdict passes. Exit 2 (no answer) fails.
+equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
+	test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis hints in $(EQUIV_HINTS)"; exit 1; }
+	$(EQUIV_COPY) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(EQUIV_TOP) \
+	  $(addprefix --remove-output ,$(EQUIV_REMOVED))
+	@$(call equiv_job,netlist)
+	@$(call equiv_run,netlist); \
+	if [ $$status -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" netlist.log; then \
+	  echo "equiv: $(EQUIV_NETLIST) not proved equal to the RTL (exit $$status)"; exit 1; \
+	fi; \
+	echo "equiv: $(EQUIV_NETLIST) equals the RTL"
+
+# The copy with one fault must end as NOT-EQUIVALENT (exit 1). A proof, no
+# answer or a refused job fails the target.
+equiv_bad: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
+	test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis hints in $(EQUIV_HINTS)"; exit 1; }
+	$(EQUIV_COPY) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/fault.v --top $(EQUIV_TOP) \
+	  $(addprefix --remove-output ,$(EQUIV_REMOVED)) --move-input $(EQUIV_FAULT)
+	@$(call equiv_job,fault)
+	@$(call equiv_run,fault); \
+	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT (exit 1)" fault.log; then \
+	  echo "equiv_bad: the fault in $(EQUIV_DIR)/in/fault.v was not found (exit $$status)"; exit 1; \
+	fi; \
+	echo "equiv_bad: the fault in $(EQUIV_DIR)/in/fault.v was found"
