@@ -493,11 +493,11 @@ trip of the crossing.
 The outline is 1.5 times as tall as it is wide and is sized for 62% starting
 utilization, counting standard cells and macros with their halos over the core.
 The 36 macros take 10,970 um2 (20 x 16.72 x 21.60 um and 16 x 8.36 x 28.00 um).
-The first synthesis of the full RTL gives 16,771 um2 of cells (section 13),
-and the halos of the eight macro columns take 3,090 um2, so the core is
-182.09 by 273.24 um and the die 186.41 by 277.56 um. The cells then fill 47% of
-the core outside the macros and halos. The outline follows the netlist until
-RTL freeze, when it is fixed. The derivation of the columns, channels and pin
+The outline was fixed at RTL freeze (section 14) from the synthesis of the
+frozen RTL, which gives 16,765 um2 of cells. With the halos of the eight macro
+columns (3,090 um2) the core is 182.03 by 273.24 um and the die 186.35 by
+277.56 um, with a margin of 2.16 um. The cells then fill 47% of the core
+outside the macros and halos. The derivation of the columns, channels and pin
 order is given with the layout scripts.
 
 9.2 Arrangement
@@ -583,8 +583,11 @@ port registers to one latency at the ports.
 
 The SRAMs give data 218 ps after the clock in their typical view, plus the 10%
 derate, so only a register follows them. Their 50 ps hold at every corner is
-met by placing their clock pins on taps that arrive earlier than the registers
-around them, and the read paths gain the same time.
+met by clocking them earlier than the registers around them, and the read paths
+gain the same time. The clock tree is built with the SRAM clock pins 80 ps
+ahead of the registers' mean arrival at SS, about 45 ps at FF, which covers the
+50 ps hold less a flop's clock-to-output. The write side's inputs then have
+about 600 ps for a path that holds only the wire from a flop at the pin.
 
 10.3 Known risks
 ----------------
@@ -628,6 +631,15 @@ location after the first placement. Spare cells take at least 2% of the cell
 area. Each 25 um square of logic holds every spare gate type and a spare scan
 flop on each clock, already on its clock tree and in a chain, with extra XOR and
 XNOR gates near the register port and the decoder's word counters.
+
+The spare set of a square is one each of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2,
+OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and XNOR2x2, with an SDFHx1
+on clk (ungated branch) and one on reg_clk. Their inputs hang on a tie-low
+cell of the square. The set is repeated until the spares reach 2.6% of the
+placed cell area, which leaves room for the growth of the cell area through the
+clock tree and hold repair. At the placed area of 19,504 um2 that is three sets
+in each of the 88 squares. Twelve XOR and twelve XNOR gates stand beside the
+read path's word count register, and six of each beside the register port.
 
 12 Throughput
 =============
@@ -716,3 +728,12 @@ histogram (1,860) and the 16 encode lanes (329 each). The planned size is
 corrected to about 104,000 synthesized cells and about 115,000 placed
 instances after the scan swap, repair buffers and taps. The design is neither
 padded nor cut to reach the earlier estimate.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at the commit that last changed rtl/ (aa5914c, "Write path:
+take the tensor maximum with the first beat's acceptance, and reset
+mc_wr_tlast"). The outline of section 9.1 was fixed from its synthesis. Later
+changes to the RTL need a reason from a report, a review or a failing test, and
+go through the same review as the architecture.

@@ -55,9 +55,9 @@ set aspect_ratio    1.5
 set core_margin     2.16
 set write_share     0.61
 
-# Core width and height in um, set at RTL freeze. While the list is empty
-# the outline follows the synthesized area.
-set frozen_core     {}
+# Core width and height in um, fixed at RTL freeze from the synthesized
+# area of 16,765 um2 at 62% and a ratio of 1.5
+set frozen_core     {182.034 273.24}
 
 # Macros lie on a 2.16 um grid, a common multiple of the row height (0.27)
 # and the M4 track pitch (0.048), so rows and pin tracks line up on both
