@@ -98,6 +98,16 @@ check_floorplan_bad: $(FLOW_RESULTS)/6_detail_place.odb flow/tests/bad_floorplan
 
 placed: detail_place layout_timing layout_picture check_floorplan
 
+# The README's picture of the routed design, written by this target
+.PHONY: routed_picture
+routed_picture: $(FLOW_RESULTS)/milos_ece_final.def flow/picture.tcl
+	mkdir -p $(FLOW_LOGS)
+	FLOW_LAYOUT=milos_ece_final QT_QPA_PLATFORM=offscreen $(VIEWER) flow/picture.tcl \
+	  > $(FLOW_LOGS)/picture_milos_ece_final.log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/picture_milos_ece_final.log; exit 1; }
+	convert $(FLOW_RESULTS)/reports/milos_ece_final.png -resize 380x560 -strip -colors 48 \
+	  doc/images/milos_ece_routed.png
+
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
