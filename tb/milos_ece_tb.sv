@@ -19,11 +19,16 @@ module milos_ece_tb;
   localparam int  RESET_ACT_EDGES  = 3;
   localparam int  RELEASE_EDGES    = 2;
   localparam int  ERROR_PRINTS     = 20;
+  localparam real WINDOW_FROM_NS   = 1000.0;
+  localparam int  WINDOW_CYCLES    = 3000;
+  localparam int  RAW_RUN_BLOCKS   = 40;
 
   real    period_ns;
   real    reg_period_ns;
   real    reg_phase_ns;
   real    watchdog_ns;
+  real    window_from_ns;
+  int     window_cycles;
   int     seed;
   string  test_name;
   bit     bench_ready;
@@ -156,6 +161,12 @@ module milos_ece_tb;
   int           rd_first_beats;
   int           wr_checked;
   int           rd_checked;
+
+  bit           window_open;
+  int           window_fab_wr;
+  int           window_mc_rd;
+  int           window_mc_wr;
+  int           window_fab_rd;
 
   bit           reg_busy;
   bit           rdata_hold_valid;
@@ -418,6 +429,14 @@ module milos_ece_tb;
     mc_rd_done = pend_mc_rd;
     mc_wr_done = pend_mc_wr;
     fab_rd_done = pend_fab_rd;
+
+    // Beats of the activity window
+    if (window_open) begin
+      window_fab_wr += fab_wr_done;
+      window_mc_rd += mc_rd_done;
+      window_mc_wr += mc_wr_done;
+      window_fab_rd += fab_rd_done;
+    end
 
     fab_wr_source.step(fab_wr_done, cycle);
     if (fab_wr_source.first_taken) begin
@@ -1060,6 +1079,10 @@ module milos_ece_tb;
     int          value_bins[$];
     int          escape_heads[$];
     ece_tb_block fab;
+    real         wr_cycles;
+    real         rd_cycles;
+    int          wr_from;
+    int          rd_from;
 
     escape_heads = '{1023, 1023, 255, 255};
     power_on(100, 16);
@@ -1092,6 +1115,24 @@ module milos_ece_tb;
       send_write(fab);
       send_read(fab, 8'h7F);
     end
+
+    // Code length 8 in all bins but one
+    for (int frequent = 0; frequent < 2; frequent++) begin
+      counts.delete();
+      value_bins.delete();
+      for (int bin = 0; bin < 64; bin++) begin
+        if (bin != frequent && !(frequent == 1 && bin == 63)) begin
+          counts.push_back(8);
+          value_bins.push_back(bin);
+        end
+      end
+      counts.push_back(BLOCK_VALUES - 8 * counts.size());
+      value_bins.push_back(frequent);
+      fab = ece_tb_maker::make_counted_block(random, counts, value_bins, 8'h7F,
+                                             $sformatf("length 8 block around bin %0d", frequent));
+      send_write(fab);
+      send_read(fab, 8'h7F);
+    end
     for (int kind = 0; kind < KIND_COUNT; kind++) begin
       fab = ece_tb_maker::make_block(random, kind, 8'h7F, $sformatf("kind %0d block", kind));
       send_write(fab);
@@ -1106,6 +1147,27 @@ module milos_ece_tb;
       send_read(fab, 8'h7F);
     end
     wait_drain(20000, "formats edges");
+
+    // Raw blocks back to back in both directions, which take 128 cycles each
+    // and carry both raw counters past 32
+    loopback = 0;
+    wr_from = fab_wr_source.first_cycles.size();
+    rd_from = fab_rd_sink.first_cycles.size();
+    for (int b = 0; b < RAW_RUN_BLOCKS; b++) begin
+      fab = ece_tb_maker::make_block(random, KIND_RANDOM, 8'h7F, $sformatf("raw run block %0d", b));
+      send_write(fab);
+      send_read(fab, 8'h7F);
+    end
+    wait_drain(200 * RAW_RUN_BLOCKS, "raw run");
+    wr_cycles = block_cycles(fab_wr_source.first_cycles, wr_from + 2, wr_from + RAW_RUN_BLOCKS - 1);
+    rd_cycles = block_cycles(fab_rd_sink.first_cycles, rd_from + 2, rd_from + RAW_RUN_BLOCKS - 1);
+    $display("FIGURE raw_run_wr_block_cycles %0.2f", wr_cycles);
+    $display("FIGURE raw_run_rd_block_cycles %0.2f", rd_cycles);
+    if (wr_cycles > 128.0 || rd_cycles > 128.0) begin
+      fail($sformatf("raw blocks back to back took %0.2f cycles a block to write and %0.2f to read",
+                     wr_cycles, rd_cycles));
+    end
+    loopback = 1;
     check_counters("formats");
   endtask
 
@@ -2016,15 +2078,77 @@ module milos_ece_tb;
   endtask
 
   // ==========================================================================
+  // Runs: power_load and power_idle (activity windows)
+  // ==========================================================================
+
+  // The window starts at a fixed time, when the activity dump starts, and the
+  // run ends with the window.
+  task automatic activity_window(input string label);
+    if ($realtime > window_from_ns) begin
+      fail($sformatf("%s: the window at %0.1f ns starts before the run is ready (%0.1f ns)", label,
+                     window_from_ns, $realtime));
+    end
+    #(window_from_ns - $realtime);
+    window_fab_wr = 0;
+    window_mc_rd = 0;
+    window_mc_wr = 0;
+    window_fab_rd = 0;
+    window_open = 1;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_clk(window_cycles);
+    window_open = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("FIGURE window_cycles %0d", window_cycles);
+    $display("FIGURE window_beats fab_wr %0d mc_rd %0d mc_wr %0d fab_rd %0d", window_fab_wr,
+             window_mc_rd, window_mc_wr, window_fab_rd);
+  endtask
+
+  // Both directions stream typical blocks for the whole window
+  task automatic run_power_load();
+    ece_tb_block fab[$];
+    ece_tb_block mem[$];
+    bit [7:0]    maximum;
+    int          passes;
+
+    power_on(100, 16);
+    load_case("typical", fab, mem, maximum);
+    configure(2'b11, maximum);
+    loopback = 1;
+
+    // Enough write blocks to cover the window, two spare
+    passes = (int'(window_from_ns / period_ns) + window_cycles) / (BLOCK_BEATS * fab.size()) + 2;
+    for (int pass = 0; pass < passes; pass++) begin
+      send_case_write(fab, mem, $sformatf(" pass %0d", pass));
+    end
+    send_case_read(fab, mem, " pass 0");
+    activity_window("power_load");
+    if (!fab_wr_source.busy() || !mc_rd_source.busy()) begin
+      fail("power_load: an input ran out of blocks before the window ended");
+    end
+    if (window_fab_wr < window_cycles * 95 / 100 || window_fab_rd < window_cycles * 95 / 100) begin
+      fail($sformatf("power_load: %0d fab_wr and %0d fab_rd beats in %0d cycles, not a beat a cycle",
+                     window_fab_wr, window_fab_rd, window_cycles));
+    end
+  endtask
+
+  // Both directions enabled with no traffic, so both root clock gates close
+  task automatic run_power_idle();
+    power_on(100, 16);
+    configure(2'b11, 8'h7F);
+    wait_ready("power_idle");
+    expect_silence = 1;
+    activity_window("power_idle");
+    if (window_fab_wr + window_mc_rd + window_mc_wr + window_fab_rd != 0) begin
+      fail("power_idle: beats moved in the idle window");
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
-  task automatic finish_run();
-    wait_drain(40000, "end of run");
-    wait_clk(300);
-    if (!drained()) begin
-      fail("outputs arrived after the end of the run");
-    end
+  // Blocks still in flight when an activity window ends are not checked
+  task automatic report_verdict();
     if (ece_tb_coder::faults != 0) begin
       fail($sformatf("the bench coder found %0d faults in its own streams", ece_tb_coder::faults));
     end
@@ -2039,6 +2163,15 @@ module milos_ece_tb;
     $finish;
   endtask
 
+  task automatic finish_run();
+    wait_drain(40000, "end of run");
+    wait_clk(300);
+    if (!drained()) begin
+      fail("outputs arrived after the end of the run");
+    end
+    report_verdict();
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.68;
@@ -2048,6 +2181,12 @@ module milos_ece_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("window_from_ns=%f", window_from_ns)) begin
+      window_from_ns = WINDOW_FROM_NS;
+    end
+    if (!$value$plusargs("window_cycles=%d", window_cycles)) begin
+      window_cycles = WINDOW_CYCLES;
     end
     reg_period_ns = 4.0;
     reg_phase_ns = real'((seed * 1237) % 4000) / 1000.0;
@@ -2110,6 +2249,11 @@ module milos_ece_tb;
     rd_first_beats = 0;
     wr_checked = 0;
     rd_checked = 0;
+    window_open = 0;
+    window_fab_wr = 0;
+    window_mc_rd = 0;
+    window_mc_wr = 0;
+    window_fab_rd = 0;
     reg_busy = 0;
     rdata_hold_valid = 0;
     rdata_hold = '0;
@@ -2158,9 +2302,15 @@ module milos_ece_tb;
       "reset_reg":     run_reset_reg();
       "reset_both":    run_reset_both();
       "reset_offsets": run_reset_offsets();
+      "power_load":    run_power_load();
+      "power_idle":    run_power_idle();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+    if (test_name == "power_load" || test_name == "power_idle") begin
+      report_verdict();
+    end else begin
+      finish_run();
+    end
   end
 
 endmodule
