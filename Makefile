@@ -14,7 +14,7 @@ SHIFT_SDC := constraints/milos_ece_shift.sdc
 SYN_DIR   := build/syn
 NETLIST   := $(SYN_DIR)/$(TOP).v
 
-.PHONY: all synth early early_placed bench lint clean-syn model_check signoff_ci ci
+.PHONY: all synth early early_placed bench lint clean-syn model_check signoff_ci layout_ci own_checks ci signoff
 
 all: synth
 
@@ -52,10 +52,26 @@ BENCH_FILES  := tb/milos_ece_tb.sv $(wildcard tb/ece_tb_*.sv) $(wildcard tb/macr
 BENCH_TESTS  := workload
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The simulator exits with 0 on a failed run, so each verdict is read from
+# its log
 bench:
+	mkdir -p build/bench
 	for test in $(BENCH_TESTS); do \
-	  $(SIM) $(SIM_FLAGS) --top $(BENCH_TOP) --seed 1 -v $(CELL_MODELS) $(RTL) $(BENCH_FILES) +test=$$test || exit 1; \
+	  $(SIM) $(SIM_FLAGS) --top $(BENCH_TOP) --seed 1 -v $(CELL_MODELS) $(RTL) $(BENCH_FILES) \
+	    $(wildcard tb/cells/*.sv) +test=$$test > build/bench/$$test.log 2>&1 || exit 1; \
+	  grep -qx 'BENCH PASS' build/bench/$$test.log || { tail -n 5 build/bench/$$test.log; exit 1; }; \
 	done
+
+# Read rate of 7-bit codes back to back, a listed miss in signoff/pending.
+# The simulator exits with 0 on a failed run, so the verdict is read from the
+# log, and the clock gate model is added because the kit has none.
+.PHONY: bench_dense_read
+bench_dense_read:
+	mkdir -p build/bench
+	$(SIM) $(SIM_FLAGS) --top $(BENCH_TOP) --seed 1 -v $(CELL_MODELS) $(RTL) $(BENCH_FILES) \
+	  $(wildcard tb/cells/*.sv) +test=dense_read > build/bench/dense_read.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|BENCH)' build/bench/dense_read.log; \
+	test $$status -eq 0 && grep -qx 'BENCH PASS' build/bench/dense_read.log
 
 lint:
 	$(SIM) $(LINT_FLAGS) --top $(TOP) -v $(CELL_MODELS) $(wildcard tb/macros/*.sv) $(RTL)
@@ -68,6 +84,8 @@ lint:
 -include flow/checks.mk
 -include tb/fourstate.mk
 -include tb/scan/scan.mk
+-include tb/power/power.mk
+include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -77,6 +95,28 @@ model_check:
 	python3 model/test_format.py
 
 signoff_ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
 
-ci: model_check signoff_ci fourstate synth placed check_floorplan_bad early_placed cts
+# The routed layout against the sign-off command's layout and timing checks:
+# unrouted nets, router rule violations, illegal macros, unconnected
+# supplies, unconstrained endpoints, constraints that match nothing and
+# negative slack in every mode fail here unless signoff/pending lists them.
+layout_ci: routed
+	signoff run signoff/$(TOP).toml --only routing,macros,grid,constrained,exceptions,sdc,slack -j 2 --out build/signoff/ci_layout
+
+# Own checks of the targets that the sign-off command does not measure, each
+# with its run on a faulty input
+own_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad check_spares check_spares_bad \
+            scan_shift scan_shift_bad fourstate fourstate_bad check_power check_power_bad clock_report
+
+ci: model_check signoff_ci synth placed early_placed routed layout_ci own_checks equiv
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# From a clean checkout: synthesis, layout to GDS, the views for integration,
+# the own checks and the whole sign-off run in both modes
+signoff: synth routed handoff own_checks equiv
+	signoff run signoff/$(TOP).toml -j 2 --out build/signoff/$(TOP)
+	$(MAKE) bench_dense_read

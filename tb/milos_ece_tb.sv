@@ -22,6 +22,8 @@ module milos_ece_tb;
   localparam real WINDOW_FROM_NS   = 1000.0;
   localparam int  WINDOW_CYCLES    = 3000;
   localparam int  RAW_RUN_BLOCKS   = 40;
+  localparam int  DENSE_BLOCKS     = 30;
+  localparam real DENSE_LIMIT      = 128.5;
 
   real    period_ns;
   real    reg_period_ns;
@@ -1211,6 +1213,51 @@ module milos_ece_tb;
   endtask
 
   // ==========================================================================
+  // Run: dense_read (7-bit codes back to back)
+  // ==========================================================================
+
+  // Bins 0 to 62 other than 5 hold 31 values each (7-bit codes) and bin 5
+  // holds 126 (5-bit code), with no escapes. No code is longer than 7 bits, so
+  // every lane meets the rate condition and the read path must keep a beat a cycle.
+  task automatic run_dense_read();
+    int          counts[$];
+    int          value_bins[$];
+    ece_tb_block fab;
+    ece_tb_block coded;
+    real         rd_cycles;
+    int          rd_from;
+
+    power_on(100, 16);
+    configure(2'b11, 8'h7F);
+    loopback = 0;
+    for (int bin = 0; bin < 63; bin++) begin
+      counts.push_back((bin == 5) ? 126 : 31);
+      value_bins.push_back(bin);
+    end
+
+    // Blocks back to back on mc_rd, fab_rd always ready
+    rd_from = fab_rd_sink.first_cycles.size();
+    for (int b = 0; b < DENSE_BLOCKS; b++) begin
+      fab = ece_tb_maker::make_counted_block(random, counts, value_bins, 8'h7F, $sformatf("dense block %0d", b));
+      coded = ece_tb_coder::encode(fab, 8'h7F);
+      if (coded.size() >= BLOCK_BEATS) begin
+        fail($sformatf("%s is not coded by the bench coder (%0d beats)", fab.name, coded.size()));
+      end
+      send_read(fab, 8'h7F);
+    end
+    wait_drain(200 * DENSE_BLOCKS, "dense read");
+
+    rd_cycles = block_cycles(fab_rd_sink.first_cycles, rd_from + 2, rd_from + DENSE_BLOCKS - 1);
+    $display("FIGURE dense_rd_memory_beats %0d", coded.size());
+    $display("FIGURE dense_rd_block_cycles %0.2f", rd_cycles);
+    if (rd_cycles > DENSE_LIMIT) begin
+      fail($sformatf("coded blocks of 7-bit codes took %0.2f cycles a block to read, more than %0.1f",
+                     rd_cycles, DENSE_LIMIT));
+    end
+    check_counters("dense read");
+  endtask
+
+  // ==========================================================================
   // Run: gaps (DR-4)
   // ==========================================================================
 
@@ -2294,6 +2341,7 @@ module milos_ece_tb;
       "workload":      run_workload();
       "formats":       run_formats();
       "zero_runs":     run_zero_runs();
+      "dense_read":    run_dense_read();
       "gaps":          run_gaps();
       "tables":        run_tables();
       "framing":       run_framing();
