@@ -14,7 +14,7 @@ SHIFT_SDC := constraints/milos_ece_shift.sdc
 SYN_DIR   := build/syn
 NETLIST   := $(SYN_DIR)/$(TOP).v
 
-.PHONY: all synth early early_placed bench lint clean-syn model_check signoff_ci layout_ci own_checks ci signoff
+.PHONY: all synth early early_placed bench lint clean-syn model_check signoff_ci layout_flow layout_ci own_checks ci signoff
 
 all: synth
 
@@ -109,7 +109,13 @@ layout_ci: routed
 own_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad check_spares check_spares_bad \
             scan_shift scan_shift_bad fourstate fourstate_bad check_power check_power_bad clock_report
 
-ci: model_check signoff_ci synth placed early_placed routed layout_ci own_checks equiv
+# The function checks and the layout run side by side, the checks on the
+# routed layout after both
+layout_flow: model_check synth placed early_placed routed
+
+ci:
+	$(MAKE) -j 2 signoff_ci layout_flow
+	$(MAKE) layout_ci own_checks equiv
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -67,3 +67,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - not run
      - 12,103 hold cells added
      - first_clock_tree.rst
+   * - 5
+     - GDS, partial sign-off
+     - routed
+     - +3.2 (ECO, extracted); sign-off slack passed
+     - 0
+     - +23.0 SS, +7.3 FF
+     - 0 after global-route repair
+     - 0 router violations
+     - 552 um2 spares, 16,920 hold cells, 591,500 components with fill
+     - first_route.rst

@@ -5,6 +5,10 @@
 include = "signoff/milos_ece.limits.toml"
 design  = "design.json"
 
+# About 140,000 placed cells and 440,000 fill cells take several times the
+# default time of each tool
+patience = 3
+
 [files]
 synth = "build/syn/milos_ece.v"
 def   = "build/flow/milos_ece_final.def"
