@@ -27,33 +27,24 @@ extract
 set report [open $reports/eco.rpt w]
 corner_slacks $report "routed"
 
-proc worst {side} {
-  set worst 1e9
-  foreach corner {slow fast} {
-    set path [lindex [find_timing_paths -path_delay $side -scene $corner -group_path_count 1 -sort_by_slack] 0]
-    if {$path ne {}} {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
-}
-
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
-# Only a layout that misses setup or hold is touched. Each new or resized
-# cell is placed and its nets are routed again, the rest keeps its wires.
+# Slew and capacitance first, with the scan enables free as in shift, then
+# setup and hold. Each new or resized cell is placed and its nets are routed
+# again, and the rest keeps its wires.
 set cells_before [llength [$block getInsts]]
-if {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 0
-  extract
-}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $sdc_file
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 0
+extract
 puts $report [format "%-26s %8d" "cells added by the ECO" [expr {[llength [$block getInsts]] - $cells_before}]]
 corner_slacks $report "after ECO"
 port_spread $report clk [get_ports {fab_* mc_*}]
