@@ -166,6 +166,10 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # Repair
 # ----------------------------------------------------------------------------
 
+# Clocks and resets keep their own trees and synchronizers
+set port_buffer      BUFx4_ASAP7_75t_L
+set unbuffered_ports {clk reg_clk rst_n reg_rst_n}
+
 set setup_margin    0
 
 # ----------------------------------------------------------------------------
