@@ -40,6 +40,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # The SRAM supply pins are M4 straps, which the M5 straps above them reach
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeregfile_64x64} -halo [list $halo_x $halo_y]
+foreach {layer width spacing pitch offset} $macro_straps {
+  add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -102,16 +102,20 @@ set tap_distance    25
 # Power grid
 # ----------------------------------------------------------------------------
 
-# M5 stands at half the platform's pitch and M7 to M9 at twice the density
-# of a first trial. That took the estimated static drop from 1.8% to 0.6% of
-# the supply, and leaves most of the 3% to the chip grid.
+# M5 stands at half the platform's pitch and M7 to M9 at four times the
+# density of a first trial. Sign-off read 3.4% of drop on VDD and 3.7% on VSS
+# at the lane tables with M7 at a 10.8 um pitch (run 6), so M7 went to 5.4 um
+# and the macros got M5 straps of their own at 1.08 um.
 #                layer  width  spacing  pitch   offset
 set grid_straps {
                  M5     0.120  0.072    2.70    0.300
                  M6     0.288  0.096    5.40    0.513
-                 M7     0.544  0.544    10.80   2.000
+                 M7     0.544  0.544    5.40    2.000
                  M8     1.600  1.600    21.60   4.000
                  M9     1.600  1.600    21.60   4.000
+}
+set macro_straps {
+                 M5     0.120  0.072    1.08    0.300
 }
 set grid_rail_width 0.018
 set grid_pin_layers {M8 M9}
