@@ -77,3 +77,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router violations
      - 552 um2 spares, 16,920 hold cells, 591,500 components with fill
      - first_route.rst
+   * - 6
+     - GDS, whole sign-off run stopped at 75 minutes
+     - routed
+     - +10.0 (ECO, extracted); sign-off slack passed
+     - 0
+     - +24.1 SS, +7.9 FF
+     - 0
+     - 0 router violations
+     - 16,765 synthesized cells, ECO added 2,179 cells
+     - signoff_run6.rst
