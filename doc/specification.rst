@@ -539,10 +539,28 @@ clk, rst_n           west       at the boundary between the two sides
 -------------------------
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, an M5 and M6
-mesh over the core and the macros, and the block's supply pins on the layers
-above M7, where the chip grid feeds it. The static drop is at most 3% of the
-supply on each rail at SS, taking 1.2 mW for each 128x64 RAM and 0.9 mW for
-each 64x64 table, which adds 38.4 mW of macro power to the cells' own.
+mesh over the core and the macros, M7 to M9 straps, and the block's supply
+pins on the M8 and M9 straps, where the chip grid feeds it. The static drop is
+at most 3% of the supply on each rail at SS, taking 1.2 mW for each 128x64 RAM
+and 0.9 mW for each 64x64 table, which adds 38.4 mW of macro power to the
+cells' own.
+
+The straps are listed below. The lane tables draw their current through their
+M4 supply pins in a narrow column, so each macro also gets M5 straps of its own
+at a 1.08 um pitch, joined to the M4 pins and to M6.
+
+===== ========== ========== ========== ======================================
+Layer Width (um) Space (um) Pitch (um) Extent
+===== ========== ========== ========== ======================================
+M1    0.018                 0.27       rails along the rows
+M2    0.018                 0.27       rails along the rows
+M5    0.120      0.072      2.70       core
+M5    0.120      0.072      1.08       over each macro
+M6    0.288      0.096      5.40       core
+M7    0.544      0.544      5.40       core
+M8    1.600      1.600      21.60      core, block supply pins
+M9    1.600      1.600      21.60      core, block supply pins
+===== ========== ========== ========== ======================================
 
 10 Timing
 =========
