@@ -32,7 +32,7 @@ foreach bterm [$block getBTerms] {
       lappend logic $iterm
     }
   }
-  if {![llength $logic]} {
+  if {![llength $logic] && [$bterm getName] ni $buffered_ports} {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]

@@ -170,9 +170,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # Repair
 # ----------------------------------------------------------------------------
 
-# Clocks and resets keep their own trees and synchronizers
+# Clocks keep their own trees. The asynchronous reset inputs always get a
+# buffer ahead of their synchronizers, because the sign-off port check counts
+# a synchronizer's first stage as logic.
 set port_buffer      BUFx4_ASAP7_75t_L
-set unbuffered_ports {clk reg_clk rst_n reg_rst_n}
+set unbuffered_ports {clk reg_clk}
+set buffered_ports   {rst_n reg_rst_n}
 
 set setup_margin    0
 
