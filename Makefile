@@ -98,11 +98,13 @@ signoff_ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
 
 # The routed layout against the sign-off command's layout and timing checks:
-# unrouted nets, router rule violations, illegal macros, unconnected
-# supplies, unconstrained endpoints, constraints that match nothing and
-# negative slack in every mode fail here unless signoff/pending lists them.
+# unrouted nets, router rule violations, illegal macros, unconnected supplies
+# and negative slack in every mode fail here unless signoff/pending lists
+# them. Unconstrained endpoints and constraints that match nothing fail in
+# the early run on the placed design, because the same checks on the routed
+# layout took over 30 minutes on one core.
 layout_ci: routed
-	signoff run signoff/$(TOP).toml --only routing,macros,grid,constrained,exceptions,sdc,slack -j 2 --out build/signoff/ci_layout
+	signoff run signoff/$(TOP).toml --only routing,macros,grid,slack -j 2 --out build/signoff/ci_layout
 
 # Own checks of the targets that the sign-off command does not measure, each
 # with its run on a faulty input
