@@ -87,3 +87,23 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router violations
      - 16,765 synthesized cells, ECO added 2,179 cells
      - signoff_run6.rst
+   * - 7
+     - GDS, whole sign-off run stopped at 42 minutes
+     - routed
+     - +17.0 (sign-off, SS)
+     - 0
+     - +24.0 SS, +7.8 FF (sign-off)
+     - 0
+     - 0 router violations
+     - 17,483 hold cells, ECO added 2,630 cells
+     - signoff_run8.rst
+   * - 8
+     - GDS, whole sign-off run
+     - routed
+     - +9.8 (sign-off, SS)
+     - 0
+     - +23.0 SS, +7.1 FF (sign-off)
+     - 0
+     - 0 router violations
+     - 18,356 hold cells, ECO added 2,615 cells, 587,945 components with fill
+     - signoff_run8.rst
