@@ -60,7 +60,8 @@ what has been run, and names the run.
      - tvalid captured by an ungated port register, tready only for an edge on
        which the gated clock runs, the gate open a cycle after each beat.
      - bench run gaps; sign-off port skew after the first clock tree
-     - bench gaps passed; port skew not run
+     - bench gaps passed; sign-off setup to the enable flops passed (slack,
+       run 8); port skew as DR-8
    * - DR-5
      - After a lone rst_n pulse the core's configuration returned to its
        defaults while the register side still read the written values.
@@ -93,8 +94,8 @@ what has been run, and names the run.
      - The clock tree balances all three branches to one latency at the port
        registers.
      - sign-off clocks check (port skew) on the first routed layout
-     - routed, flow's own report: -10.9 to +26.4 ps at SS (run 6); sign-off
-       clocks check in run 6
+     - routed, flow's own report: -12.1 to +11.9 ps at SS (run 8); the
+       sign-off clocks check had not finished in the whole run of run 8
    * - DR-9
      - The last lookups of one block ran into the writes of the block after
        next into the same table half.
