@@ -82,3 +82,9 @@ max = 128
 [[goal]]
 figure = "bench_rd_block_cycles"
 max = 128
+
+# Outline, fixed at RTL freeze: die 186.35 x 277.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 51700
+max = 51750
