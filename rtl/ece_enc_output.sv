@@ -6,6 +6,7 @@ module ece_enc_output #(
   parameter int ROWS = 16
 ) (
   input  logic                    clk,
+  input  logic                    clk_wr,
   input  logic                    rst,
   input  logic                    rst_ports,
 
@@ -141,7 +142,7 @@ module ece_enc_output #(
   assign marker_clear  = push && trailer == 3'd0 && marker_hit;
   assign read_row_next = head + (RB+1)'(push && trailer == 3'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (rst) begin
       head    <= '0;
       trailer <= 3'd0;
@@ -182,7 +183,7 @@ module ece_enc_output #(
   assign room       = queue_left < 2'd2;
   assign load       = mc_wr_tready || !mc_wr_tvalid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (rst) begin
       queue_count <= 2'd0;
     end else begin
@@ -190,7 +191,7 @@ module ece_enc_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (consumed) begin
       queue_data[0] <= queue_data[1];
     end
@@ -205,7 +206,7 @@ module ece_enc_output #(
 
   // Entry flags are reset, because an empty entry still loads the output
   // register while tvalid is low
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (rst) begin
       for (int i = 0; i < 2; i++) begin
         queue_last[i] <= 1'b0;
@@ -228,7 +229,10 @@ module ece_enc_output #(
     end
   end
 
-  // Written without a hold term, so that no clock gate delays the port register
+  // The port register runs on the free clock, so that reset clears it on the
+  // same edge as the other handshake outputs, before the root gate's enable
+  // is known. The gate closes only with tvalid low and the queue empty, so
+  // it then stays low.
   always_ff @(posedge clk) begin
     if (rst_ports) begin
       mc_wr_tvalid <= 1'b0;
@@ -237,13 +241,13 @@ module ece_enc_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (load) begin
       mc_wr_tdata <= consumed ? queue_data[1] : queue_data[0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (rst_ports) begin
       mc_wr_tlast <= 1'b0;
       output_raw  <= 1'b0;
@@ -254,11 +258,11 @@ module ece_enc_output #(
   end
 
   // tready port register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     ready_seen <= mc_wr_tready;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_wr) begin
     if (rst) begin
       valid_seen <= 1'b0;
       offer_seen <= 1'b0;

@@ -431,7 +431,8 @@ module ece_wr_path #(
   ece_enc_output #(
     .ROWS (FIFO_ROWS)
   ) u_output (
-    .clk           (clk_wr),
+    .clk           (clk),
+    .clk_wr        (clk_wr),
     .rst           (rst),
     .rst_ports     (rst_ports),
     .write_row     (written_rows),
