@@ -50,5 +50,8 @@ POWER_THREADS   := 4
 POWER_SIM_FLAGS := sim --threads $(POWER_THREADS) -nospecify --x-initial 0 -initreg 0 --seed 1
 POWER_PNR_FLAGS := -no_splash -exit -threads $(POWER_THREADS)
 
+# Four-state reset run of the layout netlist, registers starting unknown
+SIM_NETLIST_FLAGS := sim --threads $(POWER_THREADS) -nospecify
+
 # $(call simulate_netlist,TOPS,FILES,PLUSARGS)
 simulate_netlist = $(SIM) $(POWER_SIM_FLAGS) $(foreach top,$(1),--top $(top)) $(2) $(3)
