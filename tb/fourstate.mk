@@ -60,3 +60,48 @@ fourstate_bad:
 	    || { echo "FOURSTATE BAD FAIL: $$log fails on no unknown output"; exit 1; }; \
 	done
 	@echo "FOURSTATE BAD PASS: every seed fails on an unknown output with $(FOURSTATE_BAD_PATCH)"
+
+# ----------------------------------------------------------------------------
+# Layout netlist
+# ----------------------------------------------------------------------------
+
+# The same reset run on the final netlist, with the kit's cell models and
+# every register starting unknown
+FOURSTATE_NETLIST     ?= build/flow/milos_ece_final.v
+FOURSTATE_NETLIST_DIR ?= build/fourstate_netlist
+FOURSTATE_CELL_MODELS := build/power/cells/asap7_cells.v
+FOURSTATE_GATE_FILES   = $(FOURSTATE_CELL_MODELS) $(FOURSTATE_CELLS) $(wildcard tb/macros/*.sv) \
+                         $(FOURSTATE_NETLIST) tb/ece_tb_pkg.sv tb/milos_ece_tb.sv
+
+.PHONY: fourstate_netlist fourstate_netlist_bad
+
+fourstate_netlist: $(FOURSTATE_NETLIST) $(FOURSTATE_CELL_MODELS)
+	mkdir -p $(FOURSTATE_NETLIST_DIR)
+	status=0; \
+	for seed in $(FOURSTATE_SEEDS); do \
+	  log=$(FOURSTATE_NETLIST_DIR)/$(FOURSTATE_TEST)_$$seed.log; \
+	  $(SIM) $(SIM_NETLIST_FLAGS) --top milos_ece_tb --seed $$seed $(FOURSTATE_GATE_FILES) \
+	    +test=$(FOURSTATE_TEST) +seed=$$seed > $$log 2>&1; \
+	  tb/fourstate_check.sh $$log || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the netlist whose fab_wr_tready register feeds itself, so that it
+# stays unknown through reset. The target passes only when every seed fails
+# on an unknown output.
+FOURSTATE_BREAK_FLOP ?= u_wr.u_wake.fab_wr_tready$$_DFF_P_
+
+fourstate_netlist_bad: $(FOURSTATE_NETLIST) $(FOURSTATE_CELL_MODELS) tb/fourstate_break.py
+	rm -rf $(FOURSTATE_NETLIST_DIR)_bad
+	mkdir -p $(FOURSTATE_NETLIST_DIR)_bad
+	python3 tb/fourstate_break.py $(FOURSTATE_NETLIST) '$(FOURSTATE_BREAK_FLOP)' $(FOURSTATE_NETLIST_DIR)_bad/milos_ece_broken.v
+	@if $(MAKE) --no-print-directory fourstate_netlist FOURSTATE_NETLIST_DIR=$(FOURSTATE_NETLIST_DIR)_bad/logs \
+	    FOURSTATE_NETLIST=$(FOURSTATE_NETLIST_DIR)_bad/milos_ece_broken.v; then \
+	  echo "FOURSTATE BAD FAIL: the check passed the broken netlist"; exit 1; \
+	fi
+	@for seed in $(FOURSTATE_SEEDS); do \
+	  log=$(FOURSTATE_NETLIST_DIR)_bad/logs/$(FOURSTATE_TEST)_$$seed.log; \
+	  grep -qE '^BENCH ERROR .* unknown' $$log \
+	    || { echo "FOURSTATE BAD FAIL: $$log fails on no unknown output"; exit 1; }; \
+	done
+	@echo "FOURSTATE BAD PASS: every seed fails on an unknown output with $(FOURSTATE_BREAK_FLOP) fed from itself"
