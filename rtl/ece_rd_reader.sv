@@ -38,7 +38,7 @@ module ece_rd_reader (
   output logic          busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
 
   // Row flags, {first, last, raw, pad}
   localparam int FLAGS = 6;
@@ -60,7 +60,7 @@ module ece_rd_reader (
   logic [1:0] r_valid;
   logic [1:0] r_table;
   logic [2:0] fifo_count;
-  logic [2:0] occupancy;
+  logic [3:0] occupancy;
 
   logic       start_idle;
   logic       start_now;
@@ -95,11 +95,12 @@ module ece_rd_reader (
   assign now_row   = start_idle ? start_row : row;
   assign now_pad   = start_idle ? start_pad : pad;
 
-  // Six rows fill the pipeline from the address register to the three rows
-  // that the parse reads, and five keep one place free for a row that waits
-  assign occupancy = 3'(q_valid[0]) + 3'(q_valid[1]) + 3'(l_valid[0]) + 3'(l_valid[1]) +
-                     3'(r_valid[0]) + 3'(r_valid[1]) + fifo_count;
-  assign can_issue = live & (occupancy <= 3'd5);
+  // Eight rows in flight: three in view, three on their way over the
+  // four-cycle loop from a pop to a visible row, and two for the parse, which
+  // can take two rows a step for two steps running as it catches up.
+  assign occupancy = 4'(q_valid[0]) + 4'(q_valid[1]) + 4'(l_valid[0]) + 4'(l_valid[1]) +
+                     4'(r_valid[0]) + 4'(r_valid[1]) + 4'(fifo_count);
+  assign can_issue = live & (occupancy <= 4'd7);
 
   assign table_issue = can_issue & now_table & ~q_valid[slot] & ~l_valid[slot] & ~r_valid[slot];
   assign ram_issue   = can_issue & ~now_table;
@@ -224,9 +225,16 @@ module ece_rd_reader (
 
   logic [255:0]     fifo_data [DEPTH];
   logic [FLAGS-1:0] fifo_flags [DEPTH];
-  logic [1:0]       fifo_head;
-  logic [1:0]       fifo_tail;
+  logic [2:0]       fifo_head;
+  logic [2:0]       fifo_tail;
   logic             push;
+
+  // Pointers count modulo the depth, which is not a power of two
+  function automatic logic [2:0] wrap(logic [2:0] pointer, logic [1:0] step);
+    logic [3:0] sum;
+    sum = 4'(pointer) + 4'(step);
+    return sum >= 4'(DEPTH) ? 3'(sum - 4'(DEPTH)) : 3'(sum);
+  endfunction
 
   assign push = r_move[r_head];
 
@@ -244,15 +252,15 @@ module ece_rd_reader (
       fifo_tail  <= '0;
       fifo_count <= '0;
     end else begin
-      fifo_tail  <= fifo_tail + 2'(push);
-      fifo_head  <= fifo_head + row_pops;
+      fifo_tail  <= wrap(fifo_tail, 2'(push));
+      fifo_head  <= wrap(fifo_head, row_pops);
       fifo_count <= count_after[row_pops];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (push && fifo_tail == 2'(e)) begin
+      if (push && fifo_tail == 3'(e)) begin
         fifo_data[e]  <= head_data;
         fifo_flags[e] <= head_flags;
       end
@@ -266,8 +274,8 @@ module ece_rd_reader (
     for (int v = 0; v < 3; v++) begin
       if (fifo_count > 3'(v)) begin
         rows_valid[v]          = 1'b1;
-        rows_data[256 * v +: 256] = fifo_data[fifo_head + 2'(v)];
-        view_flags[v]          = fifo_flags[fifo_head + 2'(v)];
+        rows_data[256 * v +: 256] = fifo_data[wrap(fifo_head, 2'(v))];
+        view_flags[v]          = fifo_flags[wrap(fifo_head, 2'(v))];
       end else begin
         rows_valid[v]          = (fifo_count == 3'(v)) & r_valid[r_head];
         rows_data[256 * v +: 256] = head_data;
