@@ -21,10 +21,13 @@ ENCODE_LATENCY = 3
 EMIT_WORST_STEP = fmt.LANES + fmt.SIGN_MANTISSA_WORDS
 EMIT_WORST_TRAILER = 63 + fmt.BEAT_WORDS
 
-# row address register, macro, output register
-READ_LATENCY = 2
-READER_WORDS = 8
-REFILL_WORDS = 4
+# A row is seen by the parse three cycles after its read is issued (address
+# register, macro, output register), and its place is free one cycle after the
+# parse pops it
+READ_LATENCY = 3
+ROWS_IN_FLIGHT = 8
+MASK_DEPTH = 4
+RAW_LATENCY = 3
 STALL_BITS = 16
 
 
@@ -206,23 +209,32 @@ class Lane:
 
 
 @dataclass
+class Row:
+    block: int
+    index: int
+    last: bool
+    raw: bool
+    visible: int
+
+
+@dataclass
 class ReadResult:
     received: list
     done: list
     stall_cycles: int
-    buffer_peak: int
-    request_peak: int
+    row_wait_cycles: int
+    rows_peak: int
+    mask_peak: int
     join_peak: int
     first_output: int
 
 
-def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, buffer_depth=None,
-                  join_depth=None, groups_per_cycle=2, valid=None):
+def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_FLIGHT,
+                  join_depth=None, valid=None):
     valid = valid or (lambda cycle: True)
     count = len(timings)
     coded = [t.coded for t in timings]
     received = [None] * count
-    started = [False] * count
     rows_done = [False] * count
     done = [None] * count
 
@@ -231,31 +243,34 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, buffer_depth=None,
     recv_block = 0
     recv_beats = 0
 
-    # word buffer positions count stream words from the first coded block
+    # reader
     read_block = 0
     read_row = 0
-    block_base = [0] * count
-    next_base = 0
-    landing = {}
-    landed = 0
-    in_flight = 0
-    buffer_peak = 0
-    raw_ready = {}
+    rows = []
+    rows_peak = 0
 
-    requests = []
-    request_peak = 0
-    group_position = {}
-    group_block = 0
-    group_step = 0
+    # parse
+    parse_block = 0
+    parse_mode = "none"
+    parse_step = 0
+    offset = 0
+    carry = None
+    past_end = False
+    masks = []
+    mask_peak = 0
+    deliveries = {}
     group_at = {}
-    group_end = 0
+    raw_seen = None
+    row_waits = 0
 
+    # decoder
     current = 0
+    started = [False] * count
     step = 0
     lanes = []
     plans = []
-    step_words = 0
     decoded_at = {}
+    raw_at = {}
     stalls = 0
     join_peak = 0
     out_block = 0
@@ -271,85 +286,130 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, buffer_depth=None,
             recv_beats += 1
             if recv_beats == timings[recv_block].memory_beats:
                 received[recv_block] = cycle
-                if coded[recv_block]:
-                    block_base[recv_block] = next_base
-                    next_base += fmt.BEAT_WORDS * (timings[recv_block].memory_beats - 8)
-                    group_position[(recv_block, 0)] = block_base[recv_block] + timings[recv_block].pad_words
                 recv_block += 1
                 recv_beats = 0
 
-        # block start, in the cycle after its last beat at the earliest
+        # stream reader, one row a cycle while fewer than the limit are in flight
+        if read_block < count and received[read_block] is not None and received[read_block] < cycle:
+            total = (timings[read_block].memory_beats - 8) if coded[read_block] else fmt.FABRIC_BEATS
+            if len(rows) < rows_in_flight:
+                rows.append(Row(read_block, read_row, read_row == total - 1, not coded[read_block],
+                                cycle + READ_LATENCY))
+                read_row += 1
+                if read_row == total:
+                    rows_done[read_block] = True
+                    read_block += 1
+                    read_row = 0
+        rows_peak = max(rows_peak, len(rows))
+
+        # decoder start, in the cycle after the last beat at the earliest
         if current < count and not started[current]:
             if received[current] is not None and received[current] < cycle:
                 started[current] = True
                 step = 0
-                step_words = 0
                 if coded[current]:
                     plans = [lane_plan(bits, threshold) for bits in timings[current].step_bits]
                     lanes = [Lane(physical=held, logical=held, words_left=left)
                              for held, left, _ in plans]
 
-        # buffer head is the older of the refill and sign-mantissa positions
-        head = group_position.get((group_block, group_step), group_end)
-        if requests:
-            head = min(head, requests[0][0])
-
-        # stream reader, one row a cycle
-        if read_block < count and received[read_block] is not None and received[read_block] < cycle:
-            if coded[read_block]:
-                rows = timings[read_block].memory_beats - 8
-                room = buffer_depth is None or landed + in_flight + READER_WORDS - head <= buffer_depth
-                if room:
-                    land = cycle + READ_LATENCY
-                    landing[land] = landing.get(land, 0) + READER_WORDS
-                    in_flight += READER_WORDS
-                    read_row += 1
-                    if read_row == rows:
-                        rows_done[read_block] = True
-                        read_block += 1
-                        read_row = 0
-            elif read_block == current and started[current]:
-                raw_ready[(current, read_row)] = cycle + READ_LATENCY
-                read_row += 1
-                if read_row == fmt.FABRIC_BEATS:
-                    rows_done[read_block] = True
-                    read_block += 1
-                    read_row = 0
-
-        # refill, up to four words a cycle in stream order
-        refilled = []
-        while requests and len(refilled) < REFILL_WORDS:
-            position, lane, eligible = requests[0]
-            if eligible > cycle or position >= landed:
+        # the parse sees the three rows at the head of the stream
+        view = []
+        for row in rows[:3]:
+            if row.visible > cycle:
                 break
-            refilled.append(lane)
-            requests.pop(0)
-
-        # Groups are read at their own position, known once the step before is decoded.
-        # Taking them behind the refill words in one queue loses 12 cycles a block at 6-bit codes.
-        for _ in range(groups_per_cycle):
-            while group_block < count and not coded[group_block]:
-                group_block += 1
-            key = (group_block, group_step)
-            position = group_position.get(key)
-            if position is None or position + fmt.SIGN_MANTISSA_WORDS > landed:
-                break
-            group_at[key] = cycle
-            group_end = position + fmt.SIGN_MANTISSA_WORDS
-            group_step += 1
-            if group_step == fmt.STEPS:
-                group_block += 1
-                group_step = 0
+            view.append(row)
+        mask_count = len(masks)
+        pops = 0
+        given = []
+        parked = current < count and started[current] and not coded[current]
+        if parse_mode == "none" and view and view[0].index == 0:
+            if view[0].raw:
+                if parked:
+                    parse_mode = "raw"
+            else:
+                parse_mode = "start"
+        elif parse_mode == "start":
+            parse_mode = "coded"
+            parse_step = 0
+            offset = timings[parse_block].pad_words % fmt.BEAT_WORDS
+            carry = None
+            past_end = False
+        if parse_mode == "raw" and view and view[0].raw:
+            row = view[0]
+            raw_at[(row.block, row.index)] = cycle + RAW_LATENCY
+            pops = 1
+            if row.last:
+                raw_seen = cycle + 1
+                parse_mode = "none"
+                parse_block += 1
+        elif parse_mode == "flush" and view:
+            pops = 1
+            if view[0].last:
+                parse_mode = "none"
+                parse_block += 1
+        elif parse_mode == "coded":
+            last_step = parse_step == fmt.STEPS - 1
+            ready = past_end or (len(view) >= 1 and (view[0].last or (len(view) >= 2 and
+                                 (view[1].last or len(view) == 3))))
+            if not ready and (carry is not None or last_step or masks):
+                row_waits += 1
+            if ready and (carry is not None or last_step or masks):
+                if carry is not None:
+                    used = len(carry) - 8
+                    given = carry[8:]
+                    carry = None
+                elif last_step:
+                    used = fmt.SIGN_MANTISSA_WORDS
+                    group_at[(parse_block, parse_step)] = cycle + 1
+                    parse_step += 1
+                elif len(masks) >= 2 and parse_step <= fmt.STEPS - 3 and len(masks[0]) + len(masks[1]) <= 8:
+                    used = 2 * fmt.SIGN_MANTISSA_WORDS + len(masks[0]) + len(masks[1])
+                    given = masks[0] + masks[1]
+                    masks = masks[2:]
+                    group_at[(parse_block, parse_step)] = cycle + 1
+                    group_at[(parse_block, parse_step + 1)] = cycle + 1
+                    parse_step += 2
+                else:
+                    head = masks.pop(0)
+                    if len(head) > 8:
+                        used = fmt.SIGN_MANTISSA_WORDS + 8
+                        given = head[:8]
+                        carry = head
+                    else:
+                        used = fmt.SIGN_MANTISSA_WORDS + len(head)
+                        given = head
+                    group_at[(parse_block, parse_step)] = cycle + 1
+                    parse_step += 1
+                crossed = (offset + used) // fmt.BEAT_WORDS
+                offset = (offset + used) % fmt.BEAT_WORDS
+                if not past_end:
+                    if view[0].last and crossed:
+                        pops = 1
+                        past_end = True
+                    else:
+                        pops = crossed
+                        past_end = crossed == 2 and view[1].last
+                if parse_step == fmt.STEPS and carry is None:
+                    parse_mode = "none" if past_end else "flush"
+                    if past_end:
+                        parse_block += 1
+        del rows[:pops]
+        if given:
+            deliveries[cycle + 1] = deliveries.get(cycle + 1, []) + given
 
         # decode one step in all lanes, or stall them all
-        if current < count and started[current] and coded[current]:
+        if raw_seen is not None and raw_seen == cycle:
+            raw_seen = None
+            current += 1
+        elif current < count and started[current] and coded[current]:
             short = any(lane.physical < STALL_BITS and lane.pending for lane in lanes)
-            full = join_depth is not None and len(decoded_at) >= join_depth
+            last = step == fmt.STEPS - 1
+            full = (join_depth is not None and len(decoded_at) >= join_depth) or \
+                   (mask_count >= MASK_DEPTH and not last)
             if short or full:
                 stalls += 1
             else:
-                asked = 0
-                base = block_base[current] + timings[current].pad_words
+                taken = []
                 for l, lane in enumerate(lanes):
                     bits = timings[current].step_bits[l][step]
                     lane.physical -= bits
@@ -359,24 +419,19 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, buffer_depth=None,
                         lane.logical += fmt.WORD_BITS
                         lane.words_left -= 1
                         lane.pending += 1
-                        position = base + fmt.SIGN_MANTISSA_WORDS * (step + 1) + step_words + asked
-                        requests.append((position, l, cycle + 1))
-                        asked += 1
+                        taken.append(l)
                     if take != plans[l][2][step]:
                         raise RuntimeError("take rule differs from the format")
-                step_words += asked
-                request_peak = max(request_peak, len(requests))
+                if not last:
+                    masks.append(taken)
+                    mask_peak = max(mask_peak, len(masks))
                 decoded_at[(current, step)] = cycle
                 step += 1
-                if step < fmt.STEPS:
-                    group_position[(current, step)] = base + fmt.SIGN_MANTISSA_WORDS * step + step_words
-                else:
+                if step == fmt.STEPS:
                     current += 1
-        elif current < count and started[current] and rows_done[current]:
-            current += 1
 
-        # refilled words reach their lanes at the end of the cycle
-        for l in refilled:
+        # refilled words reach their lanes at the end of the cycle after the parse
+        for l in deliveries.pop(cycle, []):
             lanes[l].physical += fmt.WORD_BITS
             lanes[l].pending -= 1
 
@@ -386,25 +441,18 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, buffer_depth=None,
             if coded[out_block]:
                 ready_at = max(decoded_at.get(key, math.inf), group_at.get(key, math.inf)) + 1
             else:
-                ready_at = raw_ready.get(key, math.inf)
+                ready_at = raw_at.get(key, math.inf)
             if ready_at <= cycle:
                 if first_output is None:
                     first_output = cycle
                 decoded_at.pop(key, None)
                 group_at.pop(key, None)
-                group_position.pop(key, None)
                 out_step += 1
                 if out_step == fmt.STEPS:
                     done[out_block] = cycle
                     out_block += 1
                     out_step = 0
         join_peak = max(join_peak, len(decoded_at))
-
-        # words land in the buffer
-        words = landing.pop(cycle + 1, 0)
-        landed += words
-        in_flight -= words
-        buffer_peak = max(buffer_peak, landed + in_flight - head)
 
         # a slot frees once its rows are read and its block has started
         for k in range(READ_SLOTS):
@@ -415,9 +463,9 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, buffer_depth=None,
         cycle += 1
         if cycle > 4 * STAGE_CYCLES * (count + 4):
             raise RuntimeError("read model does not finish")
-    return ReadResult(received=received, done=done, stall_cycles=stalls,
-                      buffer_peak=buffer_peak, request_peak=request_peak,
-                      join_peak=join_peak, first_output=first_output)
+    return ReadResult(received=received, done=done, stall_cycles=stalls, row_wait_cycles=row_waits,
+                      rows_peak=rows_peak, mask_peak=mask_peak, join_peak=join_peak,
+                      first_output=first_output)
 
 
 def steady_cycles(times, skip=3):
@@ -502,12 +550,32 @@ def alternating_blocks(rng):
     return [raw[k // 2] if k % 2 else coded[k // 2] for k in range(2 * BLOCKS_PER_RUN)]
 
 
+def dense_blocks(rng):
+    # 7-bit codes in every bin but bin 5, the densest code without escapes
+    pairs = [(127 - b if b < 62 else 0, 126 if b == 5 else 31) for b in range(63)]
+    return [(cases.counts_block(pairs, rng), 127) for _ in range(2 * BLOCKS_PER_RUN)]
+
+
+def eight_bit_blocks(rng):
+    # 8-bit codes in every bin but the frequent one
+    blocks = []
+    for k in range(BLOCKS_PER_RUN):
+        frequent = k % 2
+        pairs = [(127 - b if b < 62 else 0, 8) for b in range(62) if b != frequent]
+        pairs += [(0, 8), (200, 8)]
+        pairs.append((127 - frequent, fmt.VALUES - 8 * len(pairs)))
+        blocks.append((cases.counts_block(pairs, rng), 127))
+    return blocks
+
+
 def workloads():
     def seeded(name):
         return random.Random(zlib.crc32(name.encode()))
 
     runs = [
         ("typical tensors", typical_blocks(seeded("typical"))),
+        ("7-bit codes back to back", dense_blocks(seeded("dense"))),
+        ("8-bit codes in all bins but one", eight_bit_blocks(seeded("eight"))),
         ("zero heads and tails", zero_run_blocks(seeded("zero"))),
         ("constant blocks", constant_blocks(seeded("constant"))),
         ("DR-1 edge blocks", dr1_blocks(seeded("dr1"))),
@@ -641,16 +709,17 @@ def figure(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="skip the threshold window search")
-    parser.add_argument("--buffer", type=int, default=32, help="read word buffer depth in words")
+    parser.add_argument("--rows", type=int, default=ROWS_IN_FLIGHT, help="read rows in flight")
     args = parser.parse_args()
 
     runs = workloads()
 
-    first = simulate_read(runs[0][1], buffer_depth=args.buffer)
+    first = simulate_read(runs[0][1], rows_in_flight=args.rows)
     print_table("Latency assumptions", ["Item", "Cycles"], [
         ["write, slot row read to emitter", ENCODE_LATENCY],
-        ["read, row address to word buffer", READ_LATENCY],
-        ["refill, lane request to word in lane buffer", 1],
+        ["read, row read issued to row in view of the parse", READ_LATENCY],
+        ["read, row popped to its place free for a new read", 1],
+        ["refill, parse to word in lane buffer", 2],
         ["decode start after last memory beat", 1],
         ["output beat after decode", 1],
         ["first fab_rd beat after last mc_rd beat, typical", first.first_output - first.received[0]],
@@ -659,31 +728,35 @@ def main():
     rows = []
     for name, timings in runs:
         write = simulate_write(timings)
-        read = simulate_read(timings, buffer_depth=args.buffer)
+        read = simulate_read(timings, rows_in_flight=args.rows)
         beats = sorted(set(t.memory_beats for t in timings))
         rows.append([name, "%d-%d" % (beats[0], beats[-1]),
                      figure(steady_cycles(write.accepted)), figure(steady_cycles(write.done)),
                      figure(steady_cycles(read.received)), figure(steady_cycles(read.done)),
-                     figure(read.stall_cycles / len(timings)), write.fifo_peak, write.widest_push,
-                     read.buffer_peak, read.request_peak, read.join_peak])
-    print_table("Cycles per block in steady state, T = %d, read buffer %d words"
-                % (fmt.TAKE_THRESHOLD, args.buffer),
-                ["Workload", "Beats", "fab_wr", "mc_wr", "mc_rd", "fab_rd", "Stall",
-                 "FIFO", "Push", "Buffer", "Requests", "Join"], rows)
+                     figure(read.stall_cycles / len(timings)), figure(read.row_wait_cycles / len(timings)),
+                     write.fifo_peak, write.widest_push, read.mask_peak, read.join_peak])
+    print_table("Cycles per block in steady state, T = %d, %d read rows in flight"
+                % (fmt.TAKE_THRESHOLD, args.rows),
+                ["Workload", "Beats", "fab_wr", "mc_wr", "mc_rd", "fab_rd", "Stall", "Row wait",
+                 "FIFO", "Push", "Masks", "Join"], rows)
 
-    # read word buffer depth
+    # rows in flight
     rows = []
-    for depth in (24, 28, 32, 40, 48, None):
+    for limit in (6, 7, 8, 10):
         worst_plain = 0.0
         worst_dense = 0.0
+        waits = 0.0
         for name, timings in runs:
-            cycles = steady_cycles(simulate_read(timings, buffer_depth=depth).done)
+            read = simulate_read(timings, rows_in_flight=limit)
+            cycles = steady_cycles(read.done)
             if dense(timings):
                 worst_dense = max(worst_dense, cycles)
             else:
                 worst_plain = max(worst_plain, cycles)
-        rows.append(["unlimited" if depth is None else depth, figure(worst_plain), figure(worst_dense)])
-    print_table("Read word buffer depth", ["Words", "Worst, 8 bits or less", "Worst, escape runs"], rows)
+                waits = max(waits, read.row_wait_cycles / len(timings))
+        rows.append([limit, figure(worst_plain), figure(waits), figure(worst_dense)])
+    print_table("Read rows in flight", ["Rows", "Worst, 8 bits or less", "Row wait", "Worst, escape runs"],
+                rows)
 
     # emitter FIFO depth with worst-case credits
     peak = max(simulate_write(timings).fifo_peak for _, timings in runs)
@@ -712,9 +785,9 @@ def main():
     rows = []
     for threshold in (48, 56, 64):
         tried, losing, smallest = window_search(threshold, families)
-        escape = [steady_cycles(simulate_read(t, threshold=threshold, buffer_depth=args.buffer).done)
+        escape = [steady_cycles(simulate_read(t, threshold=threshold, rows_in_flight=args.rows).done)
                   for name, t in runs if name.startswith("escape run of")]
-        plain = max(steady_cycles(simulate_read(t, threshold=threshold, buffer_depth=args.buffer).done)
+        plain = max(steady_cycles(simulate_read(t, threshold=threshold, rows_in_flight=args.rows).done)
                     for _, t in runs if not dense(t))
         rows.append([threshold, figure(plain), tried, losing,
                      (smallest - 1) if smallest else "all", " ".join("%.1f" % c for c in escape)])
