@@ -703,23 +703,65 @@ The read path sustains a beat a cycle when every lane's codes average 8 bits or
 less over every 5 consecutive steps. The condition is per lane, because lanes
 that burst out of step stall even when the 16-lane average stays at 8 bits. A
 denser escape run costs about (run bits - 8 x run values)/128 cycles, less 1 to
-2 cycles that the lane buffers absorb. Both figures come from a search over
-1,439 coded lane patterns in the model, not from a proof. A take threshold of
-64 bits widens the window to 13 steps and saves 1 to 2 cycles on escape runs,
-at 16 more bits in each lane buffer and accumulator.
+2 cycles that the lane buffers absorb.
 
-The model reaches 128 cycles only when the stream reader takes each step's
-sign-mantissa words at their own position in the word buffer, which is known
-once the previous step is decoded. Taking them in stream order behind the
-refill words lost 12 cycles a block with uniform 6-bit codes.
+The model follows the stream reader and the parse of the RTL cycle by cycle.
+Its cycles per block match the RTL block by block on the dense read run of the
+testbench and on the escape_run vectors. Of 1,439 coded lane patterns, the 611
+that meet the condition all read at 128 cycles a block, and in none of them
+does the parse wait for a row after the first block. Every one of the 352
+patterns that lose cycles exceeds 8 bits a value in some lane over some 5
+consecutive steps.
+
+The model's workloads within the condition are typical tensors, 7-bit codes
+back to back, 8-bit codes in all bins but one, zero heads and tails, constant
+blocks, DR-1 edge blocks and the shortest coded blocks. All of them run at
+128.00 cycles a block in both directions. On the read side, the parse waits for
+a row and the decoder stalls only in the first steps of the first block, for at
+most 4 cycles, while the first rows are on their way. Blocks that alternate
+between raw and coded read at 129.00 cycles a block, because each change from a
+raw to a coded block costs two cycles. The worst read figure is 134.38 cycles a
+block, for 1,023 escapes from step 0. These figures hold for the workloads and
+patterns that were run. They are not a proof for every stream.
+
+A higher take threshold does not help the RTL's parse. At 56 and 64 bits some
+patterns within the condition lose cycles, and the worst workload within it
+reads at 128.30 and 128.80 cycles a block, so the threshold stays at 48 bits.
 
 12.3 Buffer depths
 ------------------
 
 The emitter FIFO peaks at 140 words, on the block of 1,023 escapes from step 0,
-and at most 75 words enter it in one cycle. The read word buffer needs 24 words
-for 128 cycles while codes average 8 bits or less, and 32 words come within a
-quarter cycle of an unlimited buffer on escape runs.
+and at most 75 words enter it in one cycle.
+
+The stream reader keeps up to eight rows in flight from its RAM address
+register to the parse. A row is in view of the parse three cycles after its
+read is issued (address register, macro, output register), and its place is
+seen free one cycle after the parse pops it, so a place takes four cycles to
+return as a visible row. One row a cycle therefore needs six rows in flight,
+the three that the parse views and three on their way. The parse can take two
+rows in one step, and it does so for two steps running when it catches up
+with double steps, which needs two more rows. When the parse stops, the row
+FIFO and the output and RAM registers of one slot must hold all eight rows, so
+the row FIFO has six entries.
+
+The model gives the following read figures for each number of rows in flight.
+Row waits are the cycles in which the parse waits for a row, averaged over the
+blocks of a run, for the worst workload within the rate condition. At eight
+rows they all fall in the first block.
+
+===== ============================ ========== ==========================
+Rows  Worst, within the condition  Row waits  Worst, escape runs
+===== ============================ ========== ==========================
+6     130.60                       21.67      141.62
+7     128.00                       0.54       135.38
+8     128.00                       0.08       134.38
+10    128.00                       0.08       132.38
+===== ============================ ========== ==========================
+
+Seven rows reach 128 cycles a block, but with 7-bit codes back to back the
+parse still waits for rows while the reader is held at its limit. More than
+eight rows help only escape runs.
 
 13 Size
 =======
@@ -755,3 +797,12 @@ take the tensor maximum with the first beat's acceptance, and reset
 mc_wr_tlast"). The outline of section 9.1 was fixed from its synthesis. Later
 changes to the RTL need a reason from a report, a review or a failing test, and
 go through the same review as the architecture.
+
+The stream reader changed after the freeze, in commit 47a4539 ("Keep eight
+rows in flight in the stream reader so the parse never waits"). The dense
+read run of the testbench, which reads 30 coded blocks of 7-bit codes back to
+back, took 129.96 cycles a block against 128, because the reader let only six
+rows be in flight. The reader now keeps eight, with a row FIFO of six entries
+(section 12.3), and the run reads at 128.00 cycles a block. Synthesis gives
+526 more flops and 260 um2 more cell area, and no path through the reader is
+among the worst of the layout estimate.
