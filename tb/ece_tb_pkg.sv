@@ -608,6 +608,66 @@ package ece_tb_pkg;
       end
       return fab;
     endfunction
+
+    // Values of the given bins in one run of whole steps at a random place,
+    // in random order, and the frequent bin in every other value
+    static function ece_tb_block make_run_block(ece_tb_random random, int counts[$], int value_bins[$],
+                                                int frequent, bit [7:0] maximum, string name);
+      ece_tb_block fab;
+      int          run_bins [$];
+      int          first;
+      int          pick;
+      int          swap;
+
+      fab = new(name);
+      for (int s = 0; s < BLOCK_BEATS; s++) begin
+        fab.add('0, s == BLOCK_BEATS - 1);
+      end
+      foreach (counts[i]) begin
+        for (int k = 0; k < counts[i]; k++) begin
+          run_bins.push_back(value_bins[i]);
+        end
+      end
+      for (int v = run_bins.size() - 1; v > 0; v--) begin
+        pick = random.below(v + 1);
+        swap = run_bins[v];
+        run_bins[v] = run_bins[pick];
+        run_bins[pick] = swap;
+      end
+      first = 16 * random.below((BLOCK_VALUES - run_bins.size()) / 16 + 1);
+      for (int v = 0; v < BLOCK_VALUES; v++) begin
+        if (v >= first && v - first < run_bins.size()) begin
+          fab.set_value(v, make_value(random, exponent_of(random, run_bins[v - first], maximum)));
+        end else begin
+          fab.set_value(v, make_value(random, exponent_of(random, frequent, maximum)));
+        end
+      end
+      return fab;
+    endfunction
+
+    // Escape runs of `run` steps in every lane, `gap` steps of the frequent
+    // bin apart, from a random step
+    static function ece_tb_block make_escape_runs(ece_tb_random random, int run, int gap, int runs,
+                                                  int frequent, bit [7:0] maximum, string name);
+      ece_tb_block fab;
+      int          first;
+      int          offset;
+
+      fab = new(name);
+      for (int s = 0; s < BLOCK_BEATS; s++) begin
+        fab.add('0, s == BLOCK_BEATS - 1);
+      end
+      first = random.below(BLOCK_BEATS - (run + gap) * runs + 1);
+      for (int v = 0; v < BLOCK_VALUES; v++) begin
+        offset = v / 16 - first;
+        if (offset >= 0 && offset < (run + gap) * runs && offset % (run + gap) < run) begin
+          fab.set_value(v, make_value(random, exponent_of(random, 63, maximum)));
+        end else begin
+          fab.set_value(v, make_value(random, exponent_of(random, frequent, maximum)));
+        end
+      end
+      return fab;
+    endfunction
   endclass
 
   // ==========================================================================
