@@ -22,8 +22,11 @@ module milos_ece_tb;
   localparam real WINDOW_FROM_NS   = 1000.0;
   localparam int  WINDOW_CYCLES    = 3000;
   localparam int  RAW_RUN_BLOCKS   = 40;
-  localparam int  DENSE_BLOCKS     = 30;
-  localparam real DENSE_LIMIT      = 128.5;
+  localparam int  RATE_BLOCKS      = 12;
+  localparam real RATE_LIMIT       = 128.5;
+  localparam int  ESCAPE_RUN_STEPS = 4;
+  localparam int  ESCAPE_GAP_STEPS = 1;
+  localparam int  ESCAPE_RUNS      = 16;
 
   real    period_ns;
   real    reg_period_ns;
@@ -1001,12 +1004,62 @@ module milos_ece_tb;
   // Run: workload
   // ==========================================================================
 
+  real worst_wr_cycles;
+  real worst_rd_cycles;
+
+  // Cycles per block from the first beat of the third block to that of the
+  // last, which leaves out the pipeline fill and drain
+  task automatic measure_rate(input string label, input int wr_from, input int wr_blocks,
+                              input int rd_from, input int rd_blocks);
+    real wr_cycles;
+    real rd_cycles;
+
+    wr_cycles = block_cycles(fab_wr_source.first_cycles, wr_from + 2, wr_from + wr_blocks - 1);
+    rd_cycles = block_cycles(fab_rd_sink.first_cycles, rd_from + 2, rd_from + rd_blocks - 1);
+    $display("FIGURE %s_wr_block_cycles %0.2f", label, wr_cycles);
+    $display("FIGURE %s_rd_block_cycles %0.2f", label, rd_cycles);
+    if (fab_wr_source.first_cycles.size() < wr_from + wr_blocks ||
+        fab_rd_sink.first_cycles.size() < rd_from + rd_blocks) begin
+      fail($sformatf("%s: %0d of %0d write and %0d of %0d read blocks measured", label,
+                     fab_wr_source.first_cycles.size() - wr_from, wr_blocks,
+                     fab_rd_sink.first_cycles.size() - rd_from, rd_blocks));
+    end
+    if (wr_cycles > RATE_LIMIT || rd_cycles > RATE_LIMIT) begin
+      fail($sformatf("%s took %0.2f cycles a block to write and %0.2f to read, more than %0.1f",
+                     label, wr_cycles, rd_cycles, RATE_LIMIT));
+    end
+    if (wr_cycles > worst_wr_cycles) begin
+      worst_wr_cycles = wr_cycles;
+    end
+    if (rd_cycles > worst_rd_cycles) begin
+      worst_rd_cycles = rd_cycles;
+    end
+  endtask
+
+  // Bench-made blocks back to back on fab_wr, each looped back into mc_rd
+  task automatic sustain(input string label, input ece_tb_block blocks[$], input bit coded = 1);
+    int wr_from;
+    int rd_from;
+
+    wr_from = fab_wr_source.first_cycles.size();
+    rd_from = fab_rd_sink.first_cycles.size();
+    foreach (blocks[b]) begin
+      if ((ece_tb_coder::encode(blocks[b], 8'h7F).size() < BLOCK_BEATS) != coded) begin
+        fail($sformatf("%s is %0s by the bench coder", blocks[b].name, coded ? "not coded" : "coded"));
+      end
+      send_write(blocks[b]);
+    end
+    wait_drain(200 * blocks.size() + 2000, label);
+    measure_rate(label, wr_from, blocks.size(), rd_from, blocks.size());
+  endtask
+
   task automatic run_workload();
     ece_tb_block fab[$];
     ece_tb_block mem[$];
+    ece_tb_block blocks[$];
+    int          counts[$];
+    int          value_bins[$];
     bit [7:0]    maximum;
-    real         wr_cycles;
-    real         rd_cycles;
     real         load_start;
     real         load_end;
     real         idle_start;
@@ -1015,9 +1068,64 @@ module milos_ece_tb;
     int          rd_from;
 
     power_on(100, 16);
-    load_case("typical", fab, mem, maximum);
-    configure(2'b11, maximum);
+    configure(2'b11, 8'h7F);
     loopback = 1;
+    worst_wr_cycles = 0.0;
+    worst_rd_cycles = 0.0;
+
+    // 7-bit codes in bins 0 to 62, a 5-bit code in bin 5
+    for (int bin = 0; bin < 63; bin++) begin
+      counts.push_back((bin == 5) ? 126 : 31);
+      value_bins.push_back(bin);
+    end
+    for (int b = 0; b < RATE_BLOCKS; b++) begin
+      blocks.push_back(ece_tb_maker::make_counted_block(random, counts, value_bins, 8'h7F,
+                                                        $sformatf("dense7 block %0d", b)));
+    end
+    sustain("dense7", blocks);
+
+    // 8-bit codes in bins 1 to 62, in one run of 58 steps
+    counts.delete();
+    value_bins.delete();
+    blocks.delete();
+    for (int bin = 1; bin < 63; bin++) begin
+      counts.push_back(15);
+      value_bins.push_back(bin);
+    end
+    for (int b = 0; b < RATE_BLOCKS; b++) begin
+      blocks.push_back(ece_tb_maker::make_run_block(random, counts, value_bins, 0, 8'h7F,
+                                                    $sformatf("dense8 block %0d", b)));
+    end
+    sustain("dense8", blocks);
+
+    // Runs of 64 escapes of 9 bits, one step of 1-bit codes apart
+    blocks.delete();
+    for (int b = 0; b < RATE_BLOCKS; b++) begin
+      blocks.push_back(ece_tb_maker::make_escape_runs(random, ESCAPE_RUN_STEPS, ESCAPE_GAP_STEPS,
+                                                      ESCAPE_RUNS, 0, 8'h7F,
+                                                      $sformatf("escape runs block %0d", b)));
+    end
+    sustain("escapes", blocks);
+
+    // Incompressible blocks, stored raw
+    blocks.delete();
+    for (int b = 0; b < RATE_BLOCKS; b++) begin
+      blocks.push_back(ece_tb_maker::make_block(random, KIND_RANDOM, 8'h7F, $sformatf("raw block %0d", b)));
+    end
+    sustain("raw", blocks, 0);
+
+    // Zero heads and tails of the DR-2 vectors
+    load_case("dr2_zero_runs", fab, mem, maximum);
+    set_tmax(maximum);
+    wr_from = fab_wr_source.first_cycles.size();
+    rd_from = fab_rd_sink.first_cycles.size();
+    send_case_write(fab, mem, " zeros");
+    wait_drain(40000, "zeros");
+    measure_rate("zeros", wr_from, fab.size(), rd_from, fab.size());
+
+    // Typical blocks, which also give the load window of the power figure
+    load_case("typical", fab, mem, maximum);
+    set_tmax(maximum);
     wr_from = fab_wr_source.first_cycles.size();
     rd_from = fab_rd_sink.first_cycles.size();
     for (int pass = 0; pass < 4; pass++) begin
@@ -1026,21 +1134,16 @@ module milos_ece_tb;
     for (int pass = 0; pass < 2; pass++) begin
       send_case_read(fab, mem, $sformatf(" pass %0d", pass));
     end
-    wait_drain(40000, "workload");
-
-    wr_cycles = block_cycles(fab_wr_source.first_cycles, wr_from + 4, wr_from + 31);
-    rd_cycles = block_cycles(fab_rd_sink.first_cycles, rd_from + 4, rd_from + 31);
+    wait_drain(40000, "typical");
+    measure_rate("typical", wr_from, 4 * fab.size(), rd_from, 6 * fab.size());
     if (fab_rd_sink.first_cycles.size() > rd_from) begin
       load_start = cycle_ns(fab_rd_sink.first_cycles[rd_from]);
     end else begin
       load_start = 0.0;
     end
     load_end = cycle_ns(mc_wr_sink.last_cycle);
-    $display("FIGURE wr_block_cycles %0.2f", wr_cycles);
-    $display("FIGURE rd_block_cycles %0.2f", rd_cycles);
-    if (wr_cycles > 128.0 || rd_cycles > 128.0) begin
-      note("a direction took more than 128 cycles a block");
-    end
+    $display("FIGURE wr_block_cycles %0.2f", worst_wr_cycles);
+    $display("FIGURE rd_block_cycles %0.2f", worst_rd_cycles);
 
     // Idle window for the power figure
     wait_clk(200);
@@ -1210,51 +1313,6 @@ module milos_ece_tb;
     end
     wait_drain(20000, "zero run blocks");
     check_counters("zero runs");
-  endtask
-
-  // ==========================================================================
-  // Run: dense_read (7-bit codes back to back)
-  // ==========================================================================
-
-  // Bins 0 to 62 other than 5 hold 31 values each (7-bit codes) and bin 5
-  // holds 126 (5-bit code), with no escapes. No code is longer than 7 bits, so
-  // every lane meets the rate condition and the read path must keep a beat a cycle.
-  task automatic run_dense_read();
-    int          counts[$];
-    int          value_bins[$];
-    ece_tb_block fab;
-    ece_tb_block coded;
-    real         rd_cycles;
-    int          rd_from;
-
-    power_on(100, 16);
-    configure(2'b11, 8'h7F);
-    loopback = 0;
-    for (int bin = 0; bin < 63; bin++) begin
-      counts.push_back((bin == 5) ? 126 : 31);
-      value_bins.push_back(bin);
-    end
-
-    // Blocks back to back on mc_rd, fab_rd always ready
-    rd_from = fab_rd_sink.first_cycles.size();
-    for (int b = 0; b < DENSE_BLOCKS; b++) begin
-      fab = ece_tb_maker::make_counted_block(random, counts, value_bins, 8'h7F, $sformatf("dense block %0d", b));
-      coded = ece_tb_coder::encode(fab, 8'h7F);
-      if (coded.size() >= BLOCK_BEATS) begin
-        fail($sformatf("%s is not coded by the bench coder (%0d beats)", fab.name, coded.size()));
-      end
-      send_read(fab, 8'h7F);
-    end
-    wait_drain(200 * DENSE_BLOCKS, "dense read");
-
-    rd_cycles = block_cycles(fab_rd_sink.first_cycles, rd_from + 2, rd_from + DENSE_BLOCKS - 1);
-    $display("FIGURE dense_rd_memory_beats %0d", coded.size());
-    $display("FIGURE dense_rd_block_cycles %0.2f", rd_cycles);
-    if (rd_cycles > DENSE_LIMIT) begin
-      fail($sformatf("coded blocks of 7-bit codes took %0.2f cycles a block to read, more than %0.1f",
-                     rd_cycles, DENSE_LIMIT));
-    end
-    check_counters("dense read");
   endtask
 
   // ==========================================================================
@@ -2341,7 +2399,6 @@ module milos_ece_tb;
       "workload":      run_workload();
       "formats":       run_formats();
       "zero_runs":     run_zero_runs();
-      "dense_read":    run_dense_read();
       "gaps":          run_gaps();
       "tables":        run_tables();
       "framing":       run_framing();
