@@ -605,7 +605,7 @@ def window_search(threshold, families):
     for make in families:
         blocks = [make(k) for k in range(4)]
         timings = [synthetic_timing(bits) for bits in blocks]
-        if any(t.memory_beats > 127 or sum(map(sum, t.step_bits)) + fmt.SIZE_BASE >= fmt.CODED_LIMIT
+        if any(t.memory_beats > 127 or not fmt.is_coded(sum(map(sum, t.step_bits)))
                for t in timings):
             continue
         tried += 1

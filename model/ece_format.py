@@ -27,9 +27,12 @@ START_WORDS = LANES * START_SLOTS
 SIGN_MANTISSA_WORDS = 4
 
 SIZE_BASE = 1744
-CODED_LIMIT = 16384
-CODED_LIMIT_A1 = 14336
 MIN_CODED_BEATS = 76
+
+# Largest size register that is coded, by stepping. A0 codes any block that
+# shrinks, A1 only one that saves an eighth of the 16,384-bit exponent plane.
+CODED_LIMIT = {"A0": 16383, "A1": 14336}
+STEPPING = "A0"
 
 
 class FormatError(Exception):
@@ -189,8 +192,8 @@ def size_sum(counts, lengths, escape_total):
     return size
 
 
-def is_coded(size, limit=CODED_LIMIT):
-    return SIZE_BASE + size < limit
+def is_coded(size, stepping=STEPPING):
+    return SIZE_BASE + size <= CODED_LIMIT[stepping]
 
 
 # --------------------------------------------------------------------------
@@ -350,7 +353,7 @@ class BlockEncoding:
     memory_beats: list = field(default_factory=list)
 
 
-def encode_details(beats, tmax, limit=CODED_LIMIT):
+def encode_details(beats, tmax, stepping=STEPPING):
     values = block_values(beats)
     bins = [exponent_bin(value_exponent(v), tmax) for v in values]
     counts = histogram(bins)
@@ -360,7 +363,7 @@ def encode_details(beats, tmax, limit=CODED_LIMIT):
     encoding = BlockEncoding(tmax=tmax, values=values, bins=bins, counts=counts,
                              lengths=lengths, escape_total=escape_total, table=table,
                              size=size, size_register=SIZE_BASE + size,
-                             coded=is_coded(size, limit))
+                             coded=is_coded(size, stepping))
     if not encoding.coded:
         encoding.memory_beats = list(beats)
         return encoding
@@ -404,8 +407,8 @@ def encode_details(beats, tmax, limit=CODED_LIMIT):
     return encoding
 
 
-def encode_block(beats, tmax, limit=CODED_LIMIT):
-    return encode_details(beats, tmax, limit).memory_beats
+def encode_block(beats, tmax, stepping=STEPPING):
+    return encode_details(beats, tmax, stepping).memory_beats
 
 
 def forward_stream(encoding):

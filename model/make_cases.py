@@ -2,6 +2,7 @@
 # make_cases.py  Milos-ECE test vector generator
 # ==========================================================================
 
+import argparse
 import math
 import os
 import random
@@ -198,10 +199,24 @@ def case_escape_run(rng):
 # Raw blocks and the decision edge
 # --------------------------------------------------------------------------
 
-def boundary_pairs(m, five_bit_counts, six_bit_counts, escape_exponent):
-    # 1,024 escapes at 9 bits plus five- and six-bit bins give an exact size
-    counts = five_bit_counts + six_bit_counts
+def boundary_pairs(m, counts, escape_exponent):
+    # 1,024 escapes at 9 bits plus the other 1,024 values in bins of two
+    # adjacent lengths, so that the size register moves by one bit for each
+    # value moved to the longer length
     return [(escape_exponent, 1024)] + [(m - k, c) for k, c in enumerate(counts)]
+
+
+# Counts of the decision edge blocks and their size registers. Five- and
+# six-bit bins give 16,080 plus the six-bit values, three- and four-bit bins
+# give 14,032 plus the four-bit values.
+EDGE_COUNTS = [
+    ([120] * 6 + [63] * 4 + [52], 16384),
+    ([103] * 7 + [63] * 4 + [51], 16383),
+    ([120] * 5 + [119] + [63] * 4 + [53], 16385),
+    ([361, 360, 152, 151], 14335),
+    ([360, 360, 152, 152], 14336),
+    ([360, 359, 153, 152], 14337),
+]
 
 
 def case_raw_blocks(rng):
@@ -210,10 +225,12 @@ def case_raw_blocks(rng):
         exponent_block([rng.randrange(256) for _ in range(fmt.VALUES)], rng),
         exponent_block([rng.randrange(1, 256) for _ in range(fmt.VALUES)], rng),
         exponent_block([rng.randrange(m + 1, 256) for _ in range(fmt.VALUES)], rng),
-        counts_block(boundary_pairs(m, [120] * 6, [63] * 4 + [52], 250), rng),
-        counts_block(boundary_pairs(m, [103] * 7, [63] * 4 + [51], 250), rng),
+        counts_block(boundary_pairs(m, EDGE_COUNTS[0][0], 250), rng),
+        counts_block(boundary_pairs(m, EDGE_COUNTS[1][0], 250), rng),
     ]
     blocks.append(values_block([rng.randrange(0x10000) for _ in range(fmt.VALUES)]))
+    for counts, _ in EDGE_COUNTS[2:]:
+        blocks.append(counts_block(boundary_pairs(m, counts, 250), rng))
     return blocks, m
 
 
@@ -324,10 +341,10 @@ def read_lines(path):
         return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
 
 
-def write_case(name, blocks, tmax, directory):
+def write_case(name, blocks, tmax, directory, stepping):
     memory = []
     for beats in blocks:
-        memory.append(fmt.encode_block(beats, tmax))
+        memory.append(fmt.encode_block(beats, tmax, stepping))
     fabric_lines = ["%064x" % beat for beats in blocks for beat in beats]
     memory_lines = []
     for encoded in memory:
@@ -371,14 +388,18 @@ def describe(name, blocks, tmax, memory):
 
 
 def main():
-    directory = sys.argv[1] if len(sys.argv) > 1 else CASE_DIR
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stepping", choices=sorted(fmt.CODED_LIMIT), default=fmt.STEPPING)
+    parser.add_argument("directory", nargs="?", default=CASE_DIR)
+    arguments = parser.parse_args()
+    directory = arguments.directory
     os.makedirs(directory, exist_ok=True)
     total = 0
     for name, build in CASES:
         rng = random.Random(zlib.crc32(name.encode()))
         blocks, tmax = build(rng)
         assert len(blocks) <= MAX_BLOCKS, name
-        memory = write_case(name, blocks, tmax, directory)
+        memory = write_case(name, blocks, tmax, directory, arguments.stepping)
         check_case(name, directory)
         print(describe(name, blocks, tmax, memory))
         for suffix in ("_fab.hex", "_mem.hex", "_meta.hex"):

@@ -57,7 +57,7 @@ def block_checks(name, beats, tmax):
     encoding = fmt.encode_details(beats, tmax)
     errors = round_trip_errors(beats, tmax, encoding.memory_beats)
     check(name + " round trip", not errors, "; ".join(errors[:3]))
-    check(name + " decision", encoding.coded == (encoding.size_register < fmt.CODED_LIMIT),
+    check(name + " decision", encoding.coded == (encoding.size_register <= fmt.CODED_LIMIT["A0"]),
           "size register %d" % encoding.size_register)
     if encoding.coded:
         check(name + " coded beats", len(encoding.memory_beats) <= 127,
@@ -260,16 +260,25 @@ def test_held_bits():
 # --------------------------------------------------------------------------
 
 def test_decision_edge():
+    # A0 codes up to 16,383 and A1 up to 14,336, both including the limit
     rng = random.Random(41)
     m = 127
-    raw = cases.counts_block(cases.boundary_pairs(m, [120] * 6, [63] * 4 + [52], 250), rng)
-    coded = cases.counts_block(cases.boundary_pairs(m, [103] * 7, [63] * 4 + [51], 250), rng)
-    at_limit = block_checks("size 16384", raw, m)
-    below = block_checks("size 16383", coded, m)
-    check("size register 16384 raw", at_limit.size_register == 16384 and not at_limit.coded)
-    check("size register 16383 coded", below.size_register == 16383 and below.coded)
-    respin = fmt.encode_details(coded, m, fmt.CODED_LIMIT_A1)
-    check("respin limit stores raw", not respin.coded)
+    for counts, size_register in cases.EDGE_COUNTS:
+        beats = cases.counts_block(cases.boundary_pairs(m, counts, 250), rng)
+        name = "size %d" % size_register
+        a0 = block_checks(name, beats, m)
+        check(name + " size register", a0.size_register == size_register, str(a0.size_register))
+        for stepping in ("A0", "A1"):
+            encoding = fmt.encode_details(beats, m, stepping)
+            wanted = size_register <= fmt.CODED_LIMIT[stepping]
+            check("%s %s decision" % (name, stepping), encoding.coded == wanted)
+            if encoding.coded:
+                check("%s %s round trip" % (name, stepping),
+                      not round_trip_errors(beats, m, encoding.memory_beats))
+            else:
+                check("%s %s raw beats" % (name, stepping), encoding.memory_beats == list(beats))
+    check("A0 limit", fmt.CODED_LIMIT["A0"] == 16383)
+    check("A1 limit", fmt.CODED_LIMIT["A1"] == 14336)
 
 
 def test_framing():
