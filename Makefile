@@ -86,6 +86,7 @@ lint:
 -include tb/scan/scan.mk
 -include tb/power/power.mk
 include tools/equiv.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
