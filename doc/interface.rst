@@ -198,3 +198,56 @@ TMAX written during a write block               applies from the next block
 a read of a counter while the status crossing   returns the old or the new
 updates it                                      copy, never a mixed value
 =============================================== =============================
+
+4 Stepping A1
+=============
+
+4.1 Changes
+-----------
+
+Stepping A1 differs from A0 at the ports and registers only as listed below.
+Everything else in sections 1 to 3 holds for both steppings.
+
+======================== ================================ =====================================
+Item                     A0                               A1
+======================== ================================ =====================================
+STATUS bit 2             spare, reads 0, ignores writes   WORD_ERR, sticky, write 1 to clear
+coded blocks on mc_wr    76 to 127 beats                  76 to 120 beats, only when coding
+                                                          saves an eighth of the exponent plane
+coded blocks on mc_rd    76 to 127 beats                  unchanged
+======================== ================================ =====================================
+
+4.2 WORD_ERR
+------------
+
+WORD_ERR is set when a coded block read from mc_rd ends with a count of words
+taken by its lanes other than the total in its header, the two values that
+RD_WORDS shows for that block. Raw blocks, blocks that are dropped, and blocks
+whose decoding a core reset cuts never set it. A set reaches STATUS within two
+round trips of the status crossing, at most 140 ns after the block's last
+fab_rd beat.
+
+========= ======== ===== ========= =======================================================
+Register  Address  Bit   Reset     Cleared by
+========= ======== ===== ========= =======================================================
+STATUS    0x0C     2     0         a write with bit 2 set, reg_rst_n, or rst_n
+========= ======== ===== ========= =======================================================
+
+A write with bit 2 at 0 leaves it unchanged. The bit reads 0 while READY reads
+0, so it is 0 before the first access after reg_rst_n is accepted. After rst_n
+it is cleared by the first status transfer after the reset, at most 140 ns
+after rst_n rises, and until then it may still read 1. An error in a block that completes before rst_n falls can be lost with
+the reset.
+
+Where a request meets a change of WORD_ERR, the outcome is this.
+
+=============================================== ===============================
+Case                                            Outcome
+=============================================== ===============================
+a write of 1 to bit 2 on the edge on which the  the bit stays set
+status crossing sets it
+reg_rst_n or rst_n while an error is on its     the bit is 0 after the reset,
+way through the crossing                        as given above
+two coded blocks with errors within one round   the bit is set once, and
+trip                                            RD_WORDS shows the later block
+=============================================== ===============================

@@ -131,6 +131,7 @@ S + 1,744 bits, the bound being made of the table beat (256), the header beat
 The size register starts each block at 1,744 and adds S. The block is coded
 when the register is below 16,384, and is otherwise stored raw. A coded block
 therefore has at most 127 beats on the memory side, and a raw one has 128.
+Stepping A1 lowers the limit (section 15.1).
 
 2.6 Lane strings and words
 --------------------------
@@ -755,3 +756,116 @@ take the tensor maximum with the first beat's acceptance, and reset
 mc_wr_tlast"). The outline of section 9.1 was fixed from its synthesis. Later
 changes to the RTL need a reason from a report, a review or a failing test, and
 go through the same review as the architecture.
+
+15 Stepping A1
+==============
+
+Stepping A1 carries two changes in metal only, made by a script on the routed
+database of A0 with spare cells. Each change uses at most 30 spare gates, and
+no cell is added, removed, moved or resized. The frozen RTL and testbench stay
+as they are, and each change is a patch that ``make a1_sources`` applies to a
+copy of them in ``build/a1``. ``make a1_bench`` runs the patched testbench and
+the register port unit bench on the patched RTL.
+
+15.1 Raw-or-coded limit
+-----------------------
+
+A1 codes a block only when coding saves at least an eighth of its 16,384-bit
+exponent plane, which is when the size register of section 2.5 is at most
+14,336. A register of exactly 14,336 saves exactly an eighth, so that block is
+coded. A0 codes a block whose register is at most 16,383, that is, any block
+that shrinks. A coded block of A1 has at most 120 beats on the memory side.
+The read path is unchanged and still decodes coded blocks of 76 to 127 beats,
+so A1 reads blocks that A0 wrote.
+
+The decision at the edges is given below. Every register value in this range
+can be reached, and the raw_blocks vectors hold a block at each of the six
+values (1,024 escapes of 9 bits, with the other values in bins of two adjacent
+code lengths).
+
+=============== ============ ============
+Size register   A0           A1
+=============== ============ ============
+14,335          coded        coded
+14,336          coded        coded
+14,337          coded        raw
+16,383          coded        raw
+16,384          raw          raw
+16,385          raw          raw
+=============== ============ ============
+
+In A0 the compare reads only size[15:14], and synthesis folds it into the load
+logic of the build_coded register, where the inverted outputs of size[15] and
+size[14] enter the gate at its D pin. A1 needs size <= 0x3800, which holds when
+size[15:14] is 0, unless size[13:11] is 7 and size[10:0] is not 0. The edit
+moves the input that takes the inverted size[14] to a new net, which is that
+signal with the exception removed. It uses the following spare gates and no
+flop.
+
+===================================================== ======
+New logic                                             Gates
+===================================================== ======
+OR of size[10:0] from the inverted register outputs   10
+AND with size[13], size[12] and size[11]              3
+AND of its complement with the inverted size[14]      1
+total                                                 14
+===================================================== ======
+
+The size register holds its final value from the SIZE state to DECIDE, so the
+new path has a whole cycle and about six gate levels.
+
+15.2 Word count error
+---------------------
+
+A1 uses STATUS bit 2, which A0 reserves, as the sticky bit WORD_ERR. It is set
+when a coded block ends with a count of words taken by its lanes that differs
+from its header total, the pair that RD_WORDS shows. Its address, clearing and
+collisions are given in the Milos-ECE interface specification, section 4.
+
+The event is formed on the core side from registers that exist. In the cycle
+in which the decoder's evt_coded register is 1, the words_taken and
+words_header registers already hold that block's pair, so the event is
+evt_coded and any difference between the two. It sets a pending register,
+which the status source loads into a new held bit when it loads the other held
+data. Unlike the frame errors, an event in the load cycle stays pending for the
+next transfer, which saves the gate that would pass it into the held data, and
+the bound of two round trips of the crossing still holds. The pending register
+is cleared by the core reset and by the load.
+
+On the register side the bit is set on the take edge of a transfer whose held
+bit is 1, and a set wins over a write of 1 on the same edge. It is held only
+while the copy of READY is 1. READY reads 0 from reg_rst until the first status
+transfer, and for one transfer after every core reset, because the first load
+after rst_n comes before the core can complete a configuration transfer. This
+clears the bit after either reset without a reset input of its own, and the
+register side needs no other sign of rst_n.
+
+The gate-level edit uses the following cells. The nets named are those of A0's
+netlist, and every spare scan flop has only an inverted output, which the
+polarities below use.
+
+============================================================ ====== =====
+New logic                                                    Gates  Flops
+============================================================ ====== =====
+XOR or XNOR of words_taken[i] and words_header[i], i = 0..10  11
+tree of two-input gates to NOT(evt_coded AND a difference)   11
+core_rst OR load of the status source                        1
+OAI21 at the pending flop, from its inverted output, the     1      1 (clk)
+previous gate and the tree
+AOI22 at the held flop, a load-enabled copy of the pending   1      1 (clk)
+flop from both inverted outputs
+AND of reg_wdata[2] with the STATUS write select             1
+OR of that with the inverted READY copy                      1
+OAI22 at the WORD_ERR flop, from its inverted output, the    1      1
+previous gate, the inverted held bit and the inverted take          (reg_clk)
+OR of the inverted STATUS address and read selects, and      2
+OAI21 that joins the bit into the D pin of reg_rdata[2]
+total                                                        30     3
+============================================================ ====== =====
+
+The XOR and XNOR gates come from those placed beside the word count registers,
+and the register side gates from those beside the register port. The count
+assumes that the netlist holds load and its complement, the complement of
+take, the STATUS write select and the complement of the READY copy, as the
+synthesis of A0 does. A missing complement needs an INV of the same square,
+and the change has no margin left for one.
