@@ -75,6 +75,7 @@ lint:
 -include tb/scan/scan.mk
 -include tb/power/power.mk
 include tools/equiv.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
