@@ -9,12 +9,16 @@ import sys
 import zlib
 from dataclasses import dataclass, field
 
+import bench_blocks as bench
 import ece_format as fmt
 import make_cases as cases
 
 STAGE_CYCLES = 128
 WRITE_SLOTS = 3
 READ_SLOTS = 2
+
+# An idle path registers tvalid and raises tready in the next cycle
+WAKE_CYCLES = 2
 
 # slot row read, lane table read and lane register before a word reaches the emitter
 ENCODE_LATENCY = 3
@@ -28,6 +32,22 @@ READ_LATENCY = 3
 ROWS_IN_FLIGHT = 8
 MASK_DEPTH = 4
 RAW_LATENCY = 3
+
+# The last mc_rd beat passes the port register and marks its slot full, so the
+# reader issues its first row two cycles after it. The decoder decides its
+# start in that cycle and steps one cycle later.
+READER_START = 2
+DECODE_START = 3
+
+# The table beat of a raw block is its first row, and it reaches the view from
+# its own register one cycle after the reader takes it
+TABLE_LATENCY = 1
+
+# Beats from this index on pass through the one trailer register
+FIRST_TRAILER_BEAT = fmt.MIN_CODED_BEATS - 7
+
+# fab_rd port register after the output stage
+OUTPUT_PORT = 1
 STALL_BITS = 16
 
 
@@ -121,10 +141,19 @@ def simulate_write(timings, fifo_depth=None, ready=None):
     out_block = 0
     out_beats = 0
 
+    wake_at = None
+
     cycle = 0
     while out_block < count:
         # T0, one fabric beat into a staging slot
-        if tready and t0_block < count:
+        offered = t0_block < count
+        if t0_beats == 0 and out_block == t0_block:
+            if not offered:
+                wake_at = None
+            elif wake_at is None:
+                wake_at = cycle + WAKE_CYCLES
+        awake = wake_at is not None and cycle >= wake_at
+        if tready and offered and awake:
             if t0_beats == 0:
                 accepted[t0_block] = cycle
             t0_beats += 1
@@ -227,18 +256,36 @@ class ReadResult:
     mask_peak: int
     join_peak: int
     first_output: int
+    first_beats: list
+
+
+def ingest_free(block, index, coded, started, table_free, rows_done, lanes_passed):
+    # Block b fills slot b % 2 after block b - 2. Its table beat needs only the
+    # table register, the other beats the RAM, which the reader gives up with
+    # its last row issue, and the trailer beats also the one trailer register.
+    before = block - READ_SLOTS
+    if index == 0:
+        return before < 0 or table_free[before]
+    if before >= 0 and not rows_done[before]:
+        return False
+    if index < FIRST_TRAILER_BEAT:
+        return True
+    trailer_free = all(started[b] or not coded[b] for b in range(block))
+    return trailer_free and (before < 0 or lanes_passed[before])
 
 
 def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_FLIGHT,
-                  join_depth=None, valid=None):
+                  join_depth=None, valid=None, arrival=None):
     valid = valid or (lambda cycle: True)
+    arrival = arrival or [0] * len(timings)
     count = len(timings)
     coded = [t.coded for t in timings]
     received = [None] * count
     rows_done = [False] * count
     done = [None] * count
 
-    slot_block = [None] * READ_SLOTS
+    table_free = [False] * count
+    lanes_passed = [False] * count
     tready = True
     recv_block = 0
     recv_beats = 0
@@ -276,13 +323,20 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_
     out_block = 0
     out_step = 0
     first_output = None
+    first_beats = [None] * count
+    wake_at = None
 
     cycle = 0
     while out_block < count:
         # receive
-        if tready and recv_block < count and valid(cycle):
-            if recv_beats == 0:
-                slot_block[slot_block.index(None)] = recv_block
+        offered = recv_block < count and (recv_beats > 0 or arrival[recv_block] <= cycle)
+        if recv_beats == 0 and out_block == recv_block:
+            if not offered:
+                wake_at = None
+            elif wake_at is None:
+                wake_at = cycle + WAKE_CYCLES
+        awake = wake_at is not None and cycle >= wake_at
+        if tready and offered and awake and valid(cycle):
             recv_beats += 1
             if recv_beats == timings[recv_block].memory_beats:
                 received[recv_block] = cycle
@@ -290,11 +344,12 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_
                 recv_beats = 0
 
         # stream reader, one row a cycle while fewer than the limit are in flight
-        if read_block < count and received[read_block] is not None and received[read_block] < cycle:
+        if read_block < count and received[read_block] is not None and received[read_block] + READER_START <= cycle:
             total = (timings[read_block].memory_beats - 8) if coded[read_block] else fmt.FABRIC_BEATS
             if len(rows) < rows_in_flight:
+                table_row = read_row == 0 and not coded[read_block]
                 rows.append(Row(read_block, read_row, read_row == total - 1, not coded[read_block],
-                                cycle + READ_LATENCY))
+                                cycle + (TABLE_LATENCY if table_row else READ_LATENCY)))
                 read_row += 1
                 if read_row == total:
                     rows_done[read_block] = True
@@ -302,15 +357,22 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_
                     read_row = 0
         rows_peak = max(rows_peak, len(rows))
 
-        # decoder start, in the cycle after the last beat at the earliest
+        # decoder start
         if current < count and not started[current]:
-            if received[current] is not None and received[current] < cycle:
+            if received[current] is not None and received[current] + DECODE_START <= cycle:
                 started[current] = True
                 step = 0
                 if coded[current]:
+                    table_free[current] = True
+                    lanes_passed[current] = True
                     plans = [lane_plan(bits, threshold) for bits in timings[current].step_bits]
                     lanes = [Lane(physical=held, logical=held, words_left=left)
                              for held, left, _ in plans]
+
+        # the table beat of a raw block leaves its register once it is a row in view
+        for row in rows:
+            if row.raw and row.index == 0 and row.visible <= cycle:
+                table_free[row.block] = True
 
         # the parse sees the three rows at the head of the stream
         view = []
@@ -400,6 +462,7 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_
         # decode one step in all lanes, or stall them all
         if raw_seen is not None and raw_seen == cycle:
             raw_seen = None
+            lanes_passed[current] = True
             current += 1
         elif current < count and started[current] and coded[current]:
             short = any(lane.physical < STALL_BITS and lane.pending for lane in lanes)
@@ -444,28 +507,26 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_
                 ready_at = raw_at.get(key, math.inf)
             if ready_at <= cycle:
                 if first_output is None:
-                    first_output = cycle
+                    first_output = cycle + OUTPUT_PORT
+                if out_step == 0:
+                    first_beats[out_block] = cycle + OUTPUT_PORT
                 decoded_at.pop(key, None)
                 group_at.pop(key, None)
                 out_step += 1
                 if out_step == fmt.STEPS:
-                    done[out_block] = cycle
+                    done[out_block] = cycle + OUTPUT_PORT
                     out_block += 1
                     out_step = 0
         join_peak = max(join_peak, len(decoded_at))
 
-        # a slot frees once its rows are read and its block has started
-        for k in range(READ_SLOTS):
-            b = slot_block[k]
-            if b is not None and rows_done[b] and started[b]:
-                slot_block[k] = None
-        tready = recv_beats > 0 or None in slot_block
+        tready = recv_block == count or ingest_free(recv_block, recv_beats, coded, started, table_free,
+                                                    rows_done, lanes_passed)
         cycle += 1
         if cycle > 4 * STAGE_CYCLES * (count + 4):
             raise RuntimeError("read model does not finish")
     return ReadResult(received=received, done=done, stall_cycles=stalls, row_wait_cycles=row_waits,
                       rows_peak=rows_peak, mask_peak=mask_peak, join_peak=join_peak,
-                      first_output=first_output)
+                      first_output=first_output, first_beats=first_beats)
 
 
 def steady_cycles(times, skip=3):
@@ -593,6 +654,25 @@ def workloads():
     return [(name, [block_timing(beats, tmax) for beats, tmax in blocks]) for name, blocks in runs]
 
 
+def bench_rate(first_beats):
+    # the bench averages from the first beat of the third block to that of the last
+    return (first_beats[-1] - first_beats[2]) / (len(first_beats) - 3)
+
+
+def run_bench_workload(workload, rows_in_flight=ROWS_IN_FLIGHT):
+    writes = [block_timing(beats, workload.tmax) for beats in workload.blocks]
+    write = simulate_write(writes)
+
+    # A looped-back block is offered on mc_rd two cycles after its last mc_wr beat
+    direct = [block_timing(beats, workload.tmax) for beats in workload.direct_reads]
+    arrival = [0] * len(direct) + [cycle + 2 for cycle in write.done]
+    read = simulate_read(direct + writes, rows_in_flight=rows_in_flight, arrival=arrival)
+
+    # the same blocks queued on mc_rd all at once, with no write path in front
+    loaded = simulate_read(direct + writes, rows_in_flight=rows_in_flight)
+    return write, read, loaded
+
+
 def dense(timings):
     return any(max(max(lane) for lane in t.step_bits) > fmt.MAX_LENGTH for t in timings if t.coded)
 
@@ -710,18 +790,36 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="skip the threshold window search")
     parser.add_argument("--rows", type=int, default=ROWS_IN_FLIGHT, help="read rows in flight")
+    parser.add_argument("--bench", action="store_true", help="only the testbench workloads")
     args = parser.parse_args()
+
+    # testbench workloads, the same blocks and traffic as its workload run
+    rows = []
+    for workload in bench.workloads():
+        write, read, loaded = run_bench_workload(workload, args.rows)
+        count = len(read.first_beats)
+        rows.append([workload.name, count, figure(bench_rate(write.accepted)),
+                     figure(bench_rate(read.first_beats)), figure(bench_rate(loaded.first_beats)),
+                     figure(loaded.stall_cycles / count), figure(loaded.row_wait_cycles / count)])
+    print_table("Testbench workloads, cycles per block between first beats, %d read rows in flight"
+                % args.rows,
+                ["Workload", "Blocks", "fab_wr", "fab_rd", "fab_rd loaded", "Stall", "Row wait"], rows)
+    if args.bench:
+        return 0
 
     runs = workloads()
 
     first = simulate_read(runs[0][1], rows_in_flight=args.rows)
     print_table("Latency assumptions", ["Item", "Cycles"], [
+        ["idle path, tvalid to tready", WAKE_CYCLES],
         ["write, slot row read to emitter", ENCODE_LATENCY],
+        ["read, last mc_rd beat to first row read", READER_START],
+        ["read, last mc_rd beat to first decode step", DECODE_START],
         ["read, row read issued to row in view of the parse", READ_LATENCY],
+        ["read, raw table row issued to row in view", TABLE_LATENCY],
         ["read, row popped to its place free for a new read", 1],
         ["refill, parse to word in lane buffer", 2],
-        ["decode start after last memory beat", 1],
-        ["output beat after decode", 1],
+        ["output beat after decode, to the fab_rd pins", 1 + OUTPUT_PORT],
         ["first fab_rd beat after last mc_rd beat, typical", first.first_output - first.received[0]],
     ])
 
