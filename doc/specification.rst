@@ -442,13 +442,26 @@ At the end of each coded block the decoder registers the number of words its
 lanes took, together with that block's header total, and the pair can be read
 at the register port. The two are equal for a well-formed block.
 
-6.4 Sustained rate
-------------------
+6.4 Refill and sustained rate
+-----------------------------
 
-Four refill words and the eight-word reader carry exactly 8 bits a value, so the
-read path sustains a beat a cycle while the coded exponents average 8 bits or
-less. Only runs of escapes can be denser. The cycle model of section 12 gives
-the window over which the average must hold and the stall for denser runs.
+The parse takes the stream from the reader's view of its next three rows (24
+words) and consumes it one decoded step at a time, first the step's four
+sign-mantissa words and then the words that its lanes took, in lane order. The
+take flags of each step wait in a four-entry FIFO. In one cycle the parse takes
+one step, or two steps when their taken words add up to eight or fewer and the
+sign-mantissa FIFO has two free places. A step that took more than eight words
+hands out its first eight and the rest in the next cycle. The parse pops up to
+two rows a cycle, and a word that it hands out is in its lane's buffer two
+cycles later, after the refill stage register.
+
+The decoder stalls all lanes while the take FIFO is full, or while a lane that
+still waits for a word holds fewer than 16 bits.
+
+A step whose codes average 8 bits needs four sign-mantissa words and four lane
+words, which is one row. The reader delivers a row a cycle, so the read path
+sustains a beat a cycle under the rate condition of section 12.2. Only runs of
+escapes can be denser.
 
 6.5 Framing
 -----------
@@ -666,36 +679,49 @@ read path's word count register, and six of each beside the register port.
 12.1 Cycle model
 ----------------
 
-The cycle model (model/cycle_model.py) runs both directions cycle by cycle
-with the format of section 2. It assumes these latencies, which the RTL must
-not exceed for its figures to hold.
+The cycle model (model/cycle_model.py) runs both directions cycle by cycle with
+the format of section 2. Its read path follows the RTL's ingest, stream reader,
+parse, refill and decode stalls, and it uses the latencies below, which are
+those of the RTL.
 
-================================================ ========
-Step                                             Cycles
-================================================ ========
-slot read to the emitter (write path)            3
-row address to the read word buffer              2
-last mc_rd beat to the start of decoding         1
-decoded step to its fab_rd beat                  1
-refill request to delivery in the lane buffer    1
-================================================ ========
+=================================================== ========
+Step                                                Cycles
+=================================================== ========
+tvalid to tready on an idle path                    2
+slot row read to the emitter (write path)           3
+last mc_rd beat to the first row read               2
+last mc_rd beat to the first decode step            3
+row read issued to the row in view of the parse     3
+raw table row taken to the row in view              1
+row popped to its place free for a new read         1
+parse to the word in the lane buffer                2
+decoded step to its fab_rd beat                     2
+=================================================== ========
 
-With a take threshold of 48 bits and a read word buffer of 32 words, the model
-gives the following cycles per block in steady state.
+The read path holds the buffers listed below.
 
-============================================== ======= ======= ==============
-Workload                                       Write   Read    Read stalls
-============================================== ======= ======= ==============
-typical, zero heads and tails, constant,       128     128.0   0
-DR-1 blocks, shortest coded, raw, alternating
-escape runs of 1 or 2 steps                    128     128.0   0
-escape runs of 4, 8 and 16 steps               128     129.0,  1.0, 2.3, 4.8
-                                                       130.3,
-                                                       132.9
-escape runs of 32 and 64 steps                 128     134.1,  6.2, 7.4
-                                                       135.4
-1,023 escapes of 10 bits from step 0           128     142.6   14.6
-============================================== ======= ======= ==============
+=================================================== ========
+Buffer                                              Depth
+=================================================== ========
+rows in flight from the RAM address to the parse    8
+row FIFO of the stream reader                       6
+take flag FIFO                                      4
+sign-mantissa and exponent FIFOs of the output      5
+staging slots                                       2
+=================================================== ========
+
+A block's table beat needs only the table register of its slot, which is free
+once the previous block of that slot has started decoding, or for a raw block
+once its table row is in view. Its other beats need the slot RAM, which is free
+once the reader has issued the last row of the previous block, and beats from
+index 69 on also need the one trailer register.
+
+On the six workloads of the testbench's workload run, the model gives the first
+fab_rd beat of all 106 read blocks in the same cycle as the RTL, counted from
+the last mc_rd beat of each run's first block. Its write path keeps the RTL's
+rate, but the last mc_wr beat of a block comes 19 cycles later than in the RTL
+(20 for some blocks of zeros and typical), so write latencies from the model are
+19 to 20 cycles long.
 
 12.2 Rate condition
 -------------------
@@ -706,24 +732,40 @@ that burst out of step stall even when the 16-lane average stays at 8 bits. A
 denser escape run costs about (run bits - 8 x run values)/128 cycles, less 1 to
 2 cycles that the lane buffers absorb.
 
-The model follows the stream reader and the parse of the RTL cycle by cycle.
-Its cycles per block match the RTL block by block on the dense read run of the
-testbench and on the escape_run vectors. Of 1,439 coded lane patterns, the 611
-that meet the condition all read at 128 cycles a block, and in none of them
-does the parse wait for a row after the first block. Every one of the 352
-patterns that lose cycles exceeds 8 bits a value in some lane over some 5
-consecutive steps.
+The table below gives the cycles per block of each workload of the testbench,
+from the first beat of the third block to that of the last. The RTL figures are
+the FIGURE lines of the testbench run ``workload`` with seed 1 (``make bench
+BENCH_TESTS=workload``). The model runs the same blocks with the same traffic,
+in which each mc_wr block is looped back into mc_rd. Its last column queues the
+same read blocks on mc_rd all at once, which loads the read path fully.
 
-The model's workloads within the condition are typical tensors, 7-bit codes
-back to back, 8-bit codes in all bins but one, zero heads and tails, constant
-blocks, DR-1 edge blocks and the shortest coded blocks. All of them run at
-128.00 cycles a block in both directions. On the read side, the parse waits for
-a row and the decoder stalls only in the first steps of the first block, for at
-most 4 cycles, while the first rows are on their way. Blocks that alternate
-between raw and coded read at 129.00 cycles a block, because each change from a
-raw to a coded block costs two cycles. The worst read figure is 134.38 cycles a
-block, for 1,023 escapes from step 0. These figures hold for the workloads and
-patterns that were run. They are not a proof for every stream.
+========= ======= ============= ============= ============= ============= =============
+Workload  Blocks  Write, model  Write, RTL    Read, model   Read, RTL     Read loaded,
+                                                                          model
+========= ======= ============= ============= ============= ============= =============
+dense7    12      128.00        128.00        128.00        128.00        128.00
+dense8    12      128.00        128.00        128.00        128.00        128.00
+escapes   12      128.00        128.00        128.00        128.00        128.00
+raw       12      128.00        128.00        128.00        128.00        128.00
+zeros     10      128.00        128.00        128.00        128.00        128.00
+typical   48      128.00        128.00        128.00        128.00        128.00
+========= ======= ============= ============= ============= ============= =============
+
+Every workload meets the rate condition and runs at 128.00 cycles a block in
+both directions, in the model and in the RTL. In the loaded model runs the
+decoder stalls only in the first steps of the first block, while its first rows
+are on their way.
+
+The model's own workloads add escape runs that break the condition. Of its
+1,439 coded lane patterns, 352 lose cycles, and each of them exceeds 8 bits a
+value in some lane over some 5 consecutive steps. Its worst read figure is
+134.38 cycles a block, for 1,023 escapes from step 0. Blocks that alternate
+between raw and coded read at 129.00 cycles a block in the model, because each
+change from a raw to a coded block costs two cycles. The testbench has no such
+workload, so this figure is not checked against the RTL.
+
+These figures come from simulation of the listed workloads and patterns. They
+show the condition on those blocks and are not a proof for every block.
 
 A higher take threshold does not help the RTL's parse. At 56 and 64 bits some
 patterns within the condition lose cycles, and the worst workload within it
@@ -732,8 +774,10 @@ reads at 128.30 and 128.80 cycles a block, so the threshold stays at 48 bits.
 12.3 Buffer depths
 ------------------
 
-The emitter FIFO peaks at 140 words, on the block of 1,023 escapes from step 0,
-and at most 75 words enter it in one cycle.
+The emitter FIFO of the write path has 16 rows of eight words and stalls the
+encoder while fewer than 27 words are free. The model's emitter FIFO peaks at
+140 words, on the block of 1,023 escapes from step 0. Because the model's
+write path runs 19 cycles behind the RTL's, this peak is an upper estimate.
 
 The stream reader keeps up to eight rows in flight from its RAM address
 register to the parse. A row is in view of the parse three cycles after its
@@ -746,10 +790,10 @@ with double steps, which needs two more rows. When the parse stops, the row
 FIFO and the output and RAM registers of one slot must hold all eight rows, so
 the row FIFO has six entries.
 
-The model gives the following read figures for each number of rows in flight.
-Row waits are the cycles in which the parse waits for a row, averaged over the
-blocks of a run, for the worst workload within the rate condition. At eight
-rows they all fall in the first block.
+The model gives the following read figures for each number of rows in flight,
+over its own workloads. Row waits are the cycles in which the parse waits for a
+row, averaged over the blocks of a run, for the worst workload within the rate
+condition. At eight rows they all fall in the first block.
 
 ===== ============================ ========== ==========================
 Rows  Worst, within the condition  Row waits  Worst, escape runs
