@@ -85,7 +85,7 @@ model_check:
 	python3 model/test_format.py
 
 signoff_ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 
 # The routed layout against the sign-off command's layout and timing checks:
 # unrouted nets, router rule violations, illegal macros, unconnected supplies
@@ -94,7 +94,7 @@ signoff_ci:
 # the early run on the placed design, because the same checks on the routed
 # layout took over 30 minutes on one core.
 layout_ci: routed
-	signoff run signoff/$(TOP).toml --only routing,macros,grid,slack -j 2 --out build/signoff/ci_layout
+	signoff run signoff/$(TOP).toml --only routing,macros,grid,slack -j 4 --out build/signoff/ci_layout
 
 # Own checks of the targets that the sign-off command does not measure, each
 # with its run on a faulty input
@@ -105,15 +105,21 @@ own_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad check_
 # routed layout after both
 layout_flow: model_check synth placed early_placed routed
 
+# The function checks take six cores and the layout eight. The checks on the
+# routed layout then run four at a time.
 ci:
 	$(MAKE) -j 2 signoff_ci layout_flow
-	$(MAKE) layout_ci own_checks equiv
+	$(MAKE) -j 4 layout_ci own_checks equiv
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # From a clean checkout: synthesis, layout to GDS, the views for integration,
-# the own checks and the whole sign-off run in both modes
-signoff: synth routed handoff own_checks equiv
-	signoff run signoff/$(TOP).toml -j 2 --out build/signoff/$(TOP)
+# the own checks, the four-state reset run of the final netlist and the whole
+# sign-off run in both modes. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: synth routed handoff
+	$(MAKE) -j 4 own_checks equiv fourstate_netlist fourstate_netlist_bad
+	signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)

@@ -75,14 +75,17 @@ FOURSTATE_GATE_FILES   = $(FOURSTATE_CELL_MODELS) $(FOURSTATE_CELLS) $(wildcard 
 
 .PHONY: fourstate_netlist fourstate_netlist_bad
 
+# The seeds run side by side
 fourstate_netlist: $(FOURSTATE_NETLIST) $(FOURSTATE_CELL_MODELS)
 	mkdir -p $(FOURSTATE_NETLIST_DIR)
+	for seed in $(FOURSTATE_SEEDS); do \
+	  $(SIM) $(SIM_NETLIST_FLAGS) --top milos_ece_tb --seed $$seed $(FOURSTATE_GATE_FILES) \
+	    +test=$(FOURSTATE_TEST) +seed=$$seed > $(FOURSTATE_NETLIST_DIR)/$(FOURSTATE_TEST)_$$seed.log 2>&1 & \
+	done; \
+	wait; \
 	status=0; \
 	for seed in $(FOURSTATE_SEEDS); do \
-	  log=$(FOURSTATE_NETLIST_DIR)/$(FOURSTATE_TEST)_$$seed.log; \
-	  $(SIM) $(SIM_NETLIST_FLAGS) --top milos_ece_tb --seed $$seed $(FOURSTATE_GATE_FILES) \
-	    +test=$(FOURSTATE_TEST) +seed=$$seed > $$log 2>&1; \
-	  tb/fourstate_check.sh $$log || status=1; \
+	  tb/fourstate_check.sh $(FOURSTATE_NETLIST_DIR)/$(FOURSTATE_TEST)_$$seed.log || status=1; \
 	done; \
 	exit $$status
 
@@ -104,4 +107,4 @@ fourstate_netlist_bad: $(FOURSTATE_NETLIST) $(FOURSTATE_CELL_MODELS) tb/fourstat
 	  grep -qE '^BENCH ERROR .* unknown' $$log \
 	    || { echo "FOURSTATE BAD FAIL: $$log fails on no unknown output"; exit 1; }; \
 	done
-	@echo "FOURSTATE BAD PASS: every seed fails on an unknown output with $(FOURSTATE_BREAK_FLOP) fed from itself"
+	@echo 'FOURSTATE BAD PASS: every seed fails on an unknown output with $(FOURSTATE_BREAK_FLOP) fed from itself'

@@ -13,7 +13,7 @@ endif
 FLOW_HOME     ?= /opt/orfs/flow
 POWER_NETLIST ?= build/flow/milos_ece_final.v
 POWER_DEF     ?= build/flow/milos_ece_final.def
-POWER_SPEF    ?=
+POWER_SPEF    ?= build/flow/handoff/milos_ece_slow.spef
 POWER_SDC     ?= constraints/milos_ece_func.sdc
 POWER_DIR     ?= build/power
 
@@ -28,6 +28,10 @@ POWER_INPUTS  := $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) tb/power/power.
 POWER_SCRIPT  := flow/check_power.tcl flow/common.tcl flow/settings.tcl $(POWER_DEF) $(POWER_SPEF)
 
 .PHONY: check_power check_power_bad
+
+# Parasitics extracted from the final layout, written with the hand-off views
+build/flow/handoff/milos_ece_slow.spef: build/flow/11_finish.odb flow/handoff.tcl
+	$(MAKE) handoff
 
 # ----------------------------------------------------------------------------
 # Cell models
