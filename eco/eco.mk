@@ -50,3 +50,89 @@ a1_unit: a1_sources
 	cd $(A1_DIR) && $(SIM) $(SIM_FLAGS) --top ece_control_tb --seed 1 -v $(CELL_MODELS) $(A1_RTL) \
 	  tb/unit/ece_control_tb.sv > bench/unit_control.log 2>&1
 	grep -qx 'BENCH PASS' $(A1_DIR)/bench/unit_control.log || { tail -n 5 $(A1_DIR)/bench/unit_control.log; exit 1; }
+
+# ============================================================================
+# ECO on the routed A0 database
+# ============================================================================
+
+# The routed A0 database, by default the one that the flow builds here
+A0_DIR       ?= build/flow
+A1_LAYOUT    ?= build/a1_layout
+A1_CHANGES   ?= eco/a1_threshold.tcl
+
+A1_ENV        = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(A1_LAYOUT) FLOW_NETLIST=$(A0_DIR)/milos_ece_final.v \
+                FLOW_SDC=$(FLOW_SDC) ECO_START=$(A0_DIR)/milos_ece_final.odb ECO_CHANGES="$(A1_CHANGES)"
+A1_LOGS      := $(A1_LAYOUT)/logs
+
+# $(call a1_stage,SCRIPT,LOG)
+a1_stage = mkdir -p $(A1_LOGS) && $(A1_ENV) $(PNR) $(PNR_FLAGS) $(1) > $(A1_LOGS)/$(2).log 2>&1 \
+           || { tail -n 30 $(A1_LOGS)/$(2).log; exit 1; }
+
+ifndef A1_PASS
+
+.PHONY: a1_eco a1_layout a1_gds a1_compare a1_compare_bad a1_spare_map a1_handoff
+
+# ----------------------------------------------------------------------------
+# Edit and routing
+# ----------------------------------------------------------------------------
+
+$(A1_LAYOUT)/a1_edit.def: $(A0_DIR)/milos_ece_final.odb eco/a1_eco.tcl eco/spare_edit.tcl $(A1_CHANGES)
+	$(call a1_stage,eco/a1_eco.tcl,a1_eco)
+
+$(A1_LAYOUT)/a1_route.def: $(A1_LAYOUT)/a1_edit.def eco/a1_route.tcl
+	$(call a1_stage,eco/a1_route.tcl,a1_route)
+
+$(A1_LAYOUT)/milos_ece_final.def: $(A1_LAYOUT)/a1_route.def eco/splice_nets.py
+	python3 eco/splice_nets.py $(A1_LAYOUT)/a1_edit.def $< $(A1_LAYOUT)/reports/a1_nets.rpt $@
+
+# The A1 database also stands as 11_finish.odb, the name that the GDS and
+# view rules of the flow start from
+$(A1_LAYOUT)/milos_ece_final.odb: $(A1_LAYOUT)/milos_ece_final.def eco/a1_views.tcl
+	$(call a1_stage,eco/a1_views.tcl,a1_views)
+	ln -f $@ $(A1_LAYOUT)/11_finish.odb
+
+a1_layout: $(A1_LAYOUT)/milos_ece_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS and views by the flow's own rules
+# ----------------------------------------------------------------------------
+
+A1_SUBMAKE = $(MAKE) --no-print-directory FLOW_RESULTS=$(A1_LAYOUT) A1_PASS=1 -o $(A1_LAYOUT)/11_finish.odb
+
+$(A1_LAYOUT)/milos_ece.gds: $(A1_LAYOUT)/milos_ece_final.odb
+	$(A1_SUBMAKE) $@
+
+a1_gds: $(A1_LAYOUT)/milos_ece.gds
+
+a1_handoff: $(A1_LAYOUT)/milos_ece.gds
+	$(A1_SUBMAKE) -o $(A1_LAYOUT)/milos_ece.gds handoff
+
+handoff: a1_handoff
+
+a1_eco: a1_sources a1_gds
+
+# ----------------------------------------------------------------------------
+# Checks of the A1 layout
+# ----------------------------------------------------------------------------
+
+# No layer below V1 may differ from A0
+a1_compare: $(A1_LAYOUT)/milos_ece.gds
+	$(PYTHON_EXE) eco/compare_layers.py $(A0_DIR)/milos_ece.gds $< --threads $(THREADS) \
+	  --report $(A1_LAYOUT)/reports/a1_compare.rpt
+
+# The compare must fail on a copy of A1 with one cell moved by a site
+a1_compare_bad: $(A1_LAYOUT)/milos_ece.gds
+	mkdir -p $(A1_LAYOUT)/tests
+	$(PYTHON_EXE) eco/move_cell.py $< $(A1_LAYOUT)/tests/moved_cell.gds
+	if $(PYTHON_EXE) eco/compare_layers.py $(A0_DIR)/milos_ece.gds $(A1_LAYOUT)/tests/moved_cell.gds \
+	    --threads $(THREADS) > $(A1_LAYOUT)/logs/a1_compare_bad.log 2>&1; then \
+	  echo "a1_compare_bad: the compare passed a moved cell"; exit 1; \
+	fi
+	tail -n 1 $(A1_LAYOUT)/logs/a1_compare_bad.log
+	grep -q "different" $(A1_LAYOUT)/logs/a1_compare_bad.log
+
+a1_spare_map: $(A1_LAYOUT)/milos_ece_final.odb
+	python3 eco/spare_map.py $(A1_LAYOUT)/milos_ece_final.def $(A1_LAYOUT)/reports/a1_spares.rpt \
+	  $(A1_LAYOUT)/spare_map.txt
+
+endif

@@ -1,0 +1,73 @@
+# ============================================================================
+# a1_eco.tcl  Metal-only A1 edit of the routed A0 database
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+file mkdir $results $reports
+
+# ----------------------------------------------------------------------------
+# A0 database
+# ----------------------------------------------------------------------------
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_db $::env(ECO_START)
+source [file join [file dirname [info script]] spare_edit.tcl]
+
+set cells_before [llength [$eco_block getInsts]]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+foreach change $::env(ECO_CHANGES) {
+  source $change
+}
+
+foreach name [dict keys $eco_taken] {
+  [eco_inst $name] setDoNotTouch 1
+}
+
+if {[llength [$eco_block getInsts]] != $cells_before} {
+  error "the edit changed the cell count"
+}
+
+# Each change may take 30 spare gates
+set eco_limit 30
+foreach change [lsort -unique [dict values $eco_taken]] {
+  set used [llength [dict keys [dict filter $eco_taken value $change]]]
+  if {$used > $eco_limit} {
+    error "change $change takes $used spare gates, more than $eco_limit"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $reports/a1_spares.rpt w]
+foreach name [lsort [dict keys $eco_taken]] {
+  set inst [eco_inst $name]
+  lassign [$inst getLocation] x y
+  puts $report [format "%-28s %-22s %-12s %9.3f %9.3f" $name [[$inst getMaster] getName] \
+    [dict get $eco_taken $name] [expr {$x / double($eco_dbu)}] [expr {$y / double($eco_dbu)}]]
+}
+close $report
+
+set report [open $reports/a1_nets.rpt w]
+foreach name [lsort [dict keys $eco_touched]] {
+  puts $report [format "%-40s %s" $name [dict get $eco_touched $name]]
+}
+close $report
+
+puts "a1_eco: [dict size $eco_taken] spare gates, [dict size $eco_touched] nets to route"
+
+# ----------------------------------------------------------------------------
+# Edited layout
+# ----------------------------------------------------------------------------
+
+# The touched nets keep their A0 wires here, and the routing step replaces
+# them
+write_def $results/a1_edit.def

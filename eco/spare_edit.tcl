@@ -1,0 +1,181 @@
+# ============================================================================
+# spare_edit.tcl  Spare gate and net edits on a routed database
+# ============================================================================
+
+set eco_block    [ord::get_db_block]
+set eco_dbu      [$eco_block getDbUnitsPerMicron]
+set eco_touched  [dict create]
+set eco_taken    [dict create]
+set eco_change   none
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc eco_inst {name} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc eco_net {name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  return $net
+}
+
+proc eco_net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "[$inst getName]/$pin has no net"
+  }
+  return [$iterm getNet]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no cell driver"
+}
+
+# The one pin of inst on net
+proc eco_pin_on {inst net} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$net getName]} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[$inst getName] has [llength $found] pins on [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# A spare is free while every signal input hangs on a tie net and its
+# output drives nothing
+proc eco_spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getName] in {CLK SE SI}} {
+        continue
+      }
+      if {$net eq "NULL" || ![string match spare_*_tie_low [$net getName]]} {
+        return 0
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      if {![string match SDF* [[$inst getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Takes the free spare of the master nearest to the point, and frees its
+# inputs from the tie net
+proc eco_take_spare {master point} {
+  lassign $point x y
+  if {![info exists ::eco_spares]} {
+    set ::eco_spares [dict create]
+    foreach inst [$::eco_block getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        dict lappend ::eco_spares [[$inst getMaster] getName] $inst
+      }
+    }
+  }
+  if {![dict exists $::eco_spares $master]} {
+    error "no spare of $master"
+  }
+  set best {}
+  set best_distance {}
+  foreach inst [dict get $::eco_spares $master] {
+    if {[dict exists $::eco_taken [$inst getName]] || ![eco_spare_free $inst]} {
+      continue
+    }
+    lassign [eco_center $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no free spare $master"
+  }
+  dict set ::eco_taken [$best getName] $::eco_change
+
+  # Spares and their tie nets are dont_touch, which bars any change of pins
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_*_tie_low [$net getName]]} {
+      eco_touch $net
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
+proc eco_touch {net} {
+  dict set ::eco_touched [$net getName] $::eco_change
+}
+
+proc eco_new_net {name} {
+  if {[$::eco_block findNet $name] ne "NULL"} {
+    error "net $name exists"
+  }
+  set net [odb::dbNet_create $::eco_block $name]
+  eco_touch $net
+  return $net
+}
+
+proc eco_connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+# Gate of the master on the spare nearest to the point, with its pins on the
+# nets given as {pin net ...}
+proc eco_gate {master point connections} {
+  set inst [eco_take_spare $master $point]
+  foreach {pin net} $connections {
+    eco_connect $inst $pin $net
+  }
+  return $inst
+}
