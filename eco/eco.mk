@@ -70,7 +70,7 @@ a1_stage = mkdir -p $(A1_LOGS) && $(A1_ENV) $(PNR) $(PNR_FLAGS) $(1) > $(A1_LOGS
 
 ifndef A1_PASS
 
-.PHONY: a1_eco a1_layout a1_gds a1_compare a1_compare_bad a1_spare_map a1_handoff
+.PHONY: a1_design a1_eco a1_layout a1_gds a1_compare a1_compare_bad a1_spare_map a1_handoff
 
 # ----------------------------------------------------------------------------
 # Edit and routing
@@ -109,7 +109,11 @@ a1_handoff: $(A1_LAYOUT)/milos_ece.gds
 
 handoff: a1_handoff
 
-a1_eco: a1_sources a1_gds
+# The copy's design description, with its paths from the project's root
+a1_design: a1_sources
+	python3 eco/a1_design.py $(A1_DIR) $(A1_DIR)/milos_ece_a1.json
+
+a1_eco: a1_design a1_gds
 
 # ----------------------------------------------------------------------------
 # Checks of the A1 layout
