@@ -191,3 +191,4 @@ handoff: $(FLOW_RESULTS)/11_finish.odb $(FLOW_RESULTS)/milos_ece.gds flow/handof
 	  $(call run_stage,flow/handoff.tcl,handoff_$$corner) || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/milos_ece.gds $(HANDOFF)/milos_ece.gds
+	cp constraints/milos_ece_func.sdc constraints/milos_ece_shift.sdc $(HANDOFF)/
