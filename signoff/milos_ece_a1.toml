@@ -19,10 +19,12 @@ gds   = "build/a1_layout/milos_ece.gds"
 # Metal-only change
 # ----------------------------------------------------------------------------
 
+# The layer check of [frozen] counts every new V1 via on an M1 pin as a change
+# of M1, and the new wires need such vias, so M1 itself is compared on the
+# GDS by make a1_compare.
 [frozen]
 start  = "$a0_dir/milos_ece_final.def"
 keep   = ["placement", "base_layers", "pins", "outline"]
-layers = ["M1"]
 reason = "stepping A1 is a metal-only change on the routed A0 database, with every cell, fill and M1 shape in place"
 
 [[goal]]
