@@ -43,7 +43,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The touched nets of both edits (a1_nets.rpt)
+# The 33 nets that the limit edit touches (a1_nets.rpt). The word count edit
+# adds its own, and this bound follows it.
 [[goal]]
 figure = "nets_rerouted"
 max = 33
