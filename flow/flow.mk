@@ -178,12 +178,15 @@ routed: gds
 # Views for integration
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff
+.PHONY: handoff handoff_views
 
 HANDOFF     := $(FLOW_RESULTS)/handoff
 HANDOFF_SDC := $(HANDOFF)/milos_ece_model.sdc
 
-handoff: $(FLOW_RESULTS)/11_finish.odb $(FLOW_RESULTS)/milos_ece.gds flow/handoff.tcl
+# The views of the layout in FLOW_RESULTS. make handoff adds those of A1.
+handoff: handoff_views
+
+handoff_views: $(FLOW_RESULTS)/11_finish.odb $(FLOW_RESULTS)/milos_ece.gds flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $(HANDOFF_SDC)
 	for corner in slow fast; do \

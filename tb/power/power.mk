@@ -31,7 +31,7 @@ POWER_SCRIPT  := flow/check_power.tcl flow/common.tcl flow/settings.tcl $(POWER_
 
 # Parasitics extracted from the final layout, written with the hand-off views
 build/flow/handoff/milos_ece_slow.spef: build/flow/11_finish.odb flow/handoff.tcl
-	$(MAKE) handoff
+	$(MAKE) handoff_views
 
 # ----------------------------------------------------------------------------
 # Cell models
