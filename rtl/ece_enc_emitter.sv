@@ -171,10 +171,15 @@ module ece_enc_emitter #(
   logic placed [POSITIONS];
   logic [4:0] lanes_written;
 
+  // Copy the placement flags one by one. Yosys numbers the bits of an unpacked
+  // array copied whole in reverse, so the register check against the RTL
+  // would pair flag p with flag 27 - p.
   always_ff @(posedge clk) begin
     if (advance) begin
       select        <= select_next;
-      placed        <= token_valid[5];
+      for (int p = 0; p < POSITIONS; p++) begin
+        placed[p] <= token_valid[5][p];
+      end
       word_count    <= count_next;
       lanes_written <= lanes_placed;
     end
