@@ -63,7 +63,7 @@ bench:
 	done
 
 lint:
-	$(SIM) $(LINT_FLAGS) --top $(TOP) -v $(CELL_MODELS) $(wildcard tb/macros/*.sv) $(RTL)
+	$(SIM) $(LINT_FLAGS) --top $(TOP) -v $(CELL_MODELS) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) $(RTL)
 
 # ----------------------------------------------------------------------------
 # Layout
