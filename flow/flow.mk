@@ -98,6 +98,15 @@ check_floorplan_bad: $(FLOW_RESULTS)/6_detail_place.odb flow/tests/bad_floorplan
 
 placed: detail_place layout_timing layout_picture check_floorplan
 
+# Hold cells of a stage sorted by cause, by default those of the routed ECO
+HOLD_DB ?= $(FLOW_RESULTS)/10_eco.odb
+
+.PHONY: hold_causes
+hold_causes: flow/hold_causes.tcl
+	export FLOW_HOLD_DB=$(HOLD_DB) FLOW_HOLD_REPORT=$(FLOW_RESULTS)/reports/hold_causes.rpt; \
+	  $(call run_stage,flow/hold_causes.tcl,hold_causes)
+	cat $(FLOW_RESULTS)/reports/hold_causes.rpt
+
 # The README's picture of the routed design, written by this target
 .PHONY: routed_picture
 routed_picture: $(FLOW_RESULTS)/milos_ece_final.def flow/picture.tcl
