@@ -20,18 +20,29 @@ proc net_driver {net} {
   return {}
 }
 
-# Port at the root of a flop's clock, through clock gates and buffers
+# Port at the root of a flop's clock, the root gate on the way and the
+# nearest clock gate, through clock gates and buffers
 proc clock_root {flop} {
+  set gate {}
+  set branch ungated
   set iterm [$flop findITerm CLK]
   while {[set net [$iterm getNet]] ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $branch $gate]
     }
     set driver [net_driver $net]
     if {$driver eq {}} {
       break
     }
     set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      if {$gate eq {}} {
+        set gate [$cell getName]
+      }
+      if {[$cell getPlacementStatus] eq "FIRM"} {
+        set branch [lindex [split [string map {\\ {}} [$cell getName]] .] 0]
+      }
+    }
     set iterm [$cell findITerm CLK]
     if {$iterm eq "NULL"} {
       set iterm [$cell findITerm A]
@@ -40,7 +51,7 @@ proc clock_root {flop} {
       break
     }
   }
-  return {}
+  return [list {} {} {}]
 }
 
 # ----------------------------------------------------------------------------
@@ -53,12 +64,12 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root $inst]
+  lassign [clock_root $inst] root branch gate
   if {![info exists flops($root)]} {
     error "[$inst getName] is clocked from '$root', which no chain serves"
   }
   set box [$inst getBBox]
-  lappend flops($root) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend flops($root) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $branch $gate]
   set root_of($inst) $root
 }
 
@@ -90,25 +101,118 @@ proc first_stage {flop} {
 # Chain order
 # ----------------------------------------------------------------------------
 
-# The clk flops are cut into equal strips from west to east, one a chain.
-# Each chain runs north through the west half of its strip and back south
-# through the east half, so both its ends lie near the test pins.
-proc order_strip {members} {
-  set members [lsort -integer -index 1 $members]
-  set half [expr {[llength $members] / 2}]
-  set north [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-  return [lmap member [concat $north $south] {lindex $member 0}]
+# Neighbours in a chain on different branches of the tree need hold delay
+# on their scan input, because the tree balances the root gates' branches,
+# the ungated clk and the clock gates below them only coarsely. The flops
+# are therefore taken branch by branch (clk_wr, clk_rd, then the ungated
+# clk) and gate by gate, and cut into chains of equal length. A chain then
+# changes branch at most once, and only where a branch ends inside it, which
+# leaves two such links for the hold repair.
+proc centre {members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  set count [llength $members]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-set core_flops [lsort -integer -index 1 $flops(clk)]
-set total [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-  set order($chain) [order_strip [lrange $core_flops $first $last]]
+# Flops of one clock gate, each group with its centre
+proc group_by_gate {members} {
+  set groups [dict create]
+  foreach member $members {
+    dict lappend groups [lindex $member 4] $member
+  }
+  set list {}
+  dict for {gate group} $groups {
+    lappend list [list [centre $group] $group]
+  }
+  return $list
 }
-set order($core_chains) [order_strip $flops(reg_clk)]
+
+# A piece of a chain runs north through the west half of its groups and
+# back south through the east half, so both its ends lie near the test pins
+proc order_piece {members} {
+  set groups [lsort -real -index {0 0} [group_by_gate $members]]
+  set total [llength $members]
+  set north {}
+  set south {}
+  set count 0
+  foreach group $groups {
+    set size [llength [lindex $group 1]]
+    if {2 * $count + $size <= $total} {
+      lappend north $group
+    } else {
+      lappend south $group
+    }
+    incr count $size
+  }
+  set order {}
+  foreach group [lsort -real -index {0 1} $north] {
+    lappend order {*}[lsort -integer -index 2 [lindex $group 1]]
+  }
+  foreach group [lsort -real -decreasing -index {0 1} $south] {
+    lappend order {*}[lsort -integer -decreasing -index 2 [lindex $group 1]]
+  }
+  return $order
+}
+
+set by_branch [dict create u_wr {} u_rd {} ungated {}]
+foreach member $flops(clk) {
+  dict lappend by_branch [lindex $member 3] $member
+}
+
+# Each branch is sorted west to east by gate and cut where the chains' cuts
+# fall inside it
+set total [llength $flops(clk)]
+set cuts {}
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  lappend cuts [expr {$chain * $total / $core_chains}]
+}
+set sequence {}
+dict for {branch members} $by_branch {
+  set start [llength $sequence]
+  set end [expr {$start + [llength $members]}]
+  set sorted {}
+  foreach group [lsort -real -index {0 0} [group_by_gate $members]] {
+    lappend sorted {*}[lindex $group 1]
+  }
+  set edges [list $start]
+  foreach cut $cuts {
+    if {$cut > $start && $cut < $end} {
+      lappend edges $cut
+    }
+  }
+  lappend edges $end
+  foreach first [lrange $edges 0 end-1] last [lrange $edges 1 end] {
+    set piece [lrange $sorted [expr {$first - $start}] [expr {$last - $start - 1}]]
+    lappend sequence {*}[lmap member [order_piece $piece] {list {*}$member $branch}]
+  }
+}
+
+# Chains are numbered from west to east, as their pins stand on the south edge
+set chains {}
+foreach first [lrange $cuts 0 end-1] last [lrange $cuts 1 end] {
+  set members [lrange $sequence $first [expr {$last - 1}]]
+  lappend chains [list [lindex [centre $members] 0] $members]
+}
+set chain 0
+foreach entry [lsort -real -index 0 $chains] {
+  set members [lindex $entry 1]
+  set branches {}
+  foreach member $members {
+    if {[lindex $member 3] ni $branches} {
+      lappend branches [lindex $member 3]
+    }
+  }
+  set branch_of($chain) [join $branches +]
+  set order($chain) [lmap member $members {lindex $member 0}]
+  incr chain
+}
+set branch_of($core_chains) reg_clk
+set order($core_chains) [lmap member [order_piece $flops(reg_clk)] {lindex $member 0}]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -116,7 +220,7 @@ set order($core_chains) [order_strip $flops(reg_clk)]
 
 set report [open $reports/scan_chains.rpt w]
 set listing [open $reports/scan_chains.txt w]
-puts $report [format "%-6s %-8s %7s %9s  %s" chain clock length inverted "last flop"]
+puts $report [format "%-6s %-8s %-16s %7s %9s  %s" chain clock branch length inverted "last flop"]
 
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set members $order($chain)
@@ -171,7 +275,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   $input connect $previous
 
   set clock [expr {$chain < $core_chains ? "clk" : "reg_clk"}]
-  puts $report [format "%-6d %-8s %7d %9s  %s" $chain $clock [llength $members] \
+  puts $report [format "%-6d %-8s %-16s %7d %9s  %s" $chain $clock $branch_of($chain) [llength $members] \
     [expr {[llength $members] % 2 ? "yes" : "no"}] [[lindex $members end] getName]]
 }
 
