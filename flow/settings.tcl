@@ -194,10 +194,12 @@ set clock_wire_layer M5
 # ECO and fill
 # ----------------------------------------------------------------------------
 
-# The routed ECO repairs to a small margin, which extraction and sign-off's
-# own parasitics may take back
+# The routed ECO repairs to a small margin, which sign-off's own parasitics
+# may take back. Its hold margin covers the 1.2 ps by which sign-off read
+# hold worse than the extracted ECO in run 8, on top of the 8 ps of hold
+# uncertainty that the constraints already hold.
 set eco_setup_margin 3
-set eco_hold_margin  3
+set eco_hold_margin  2
 set filler_cells     {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
@@ -219,7 +221,10 @@ set fast_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
 set clock_buffer    BUFx12_ASAP7_75t_L
 set clock_max_skew  30
 set clock_max_slew  60
-set hold_margin     5
+
+# Hold after the tree is repaired with estimated wires. In run 8 the fast
+# corner's worst hold fell by 1.2 ps from the estimate to extraction.
+set hold_margin     2
 
 # SRAM clock pins hang on ungated taps that lead the registers' mean arrival
 # by about 80 ps at the slow corner, some 45 ps at the fast one, which covers
