@@ -107,6 +107,20 @@ hold_causes: flow/hold_causes.tcl
 	  $(call run_stage,flow/hold_causes.tcl,hold_causes)
 	cat $(FLOW_RESULTS)/reports/hold_causes.rpt
 
+# Extracted slacks of the ECO in each mode, the shift mode's hold among them
+SLACK_DB   ?= $(FLOW_RESULTS)/10_eco.odb
+SLACK_SPEF ?= $(FLOW_RESULTS)/10_eco.spef
+
+.PHONY: mode_slacks
+mode_slacks: flow/mode_slacks.tcl flow/corners.tcl
+	for mode in func shift; do \
+	  export FLOW_SLACK_DB=$(SLACK_DB) FLOW_SLACK_SPEF=$(SLACK_SPEF) \
+	    FLOW_SLACK_SDC=constraints/milos_ece_$$mode.sdc \
+	    FLOW_SLACK_REPORT=$(FLOW_RESULTS)/reports/slacks_$$mode.rpt; \
+	  $(call run_stage,flow/mode_slacks.tcl,slacks_$$mode) || exit 1; \
+	  sed -n '2,7p' $(FLOW_RESULTS)/reports/slacks_$$mode.rpt; \
+	done
+
 # The README's picture of the routed design, written by this target
 .PHONY: routed_picture
 routed_picture: $(FLOW_RESULTS)/milos_ece_final.def flow/picture.tcl
