@@ -105,9 +105,9 @@ proc first_stage {flop} {
 # on their scan input, because the tree balances the root gates' branches,
 # the ungated clk and the clock gates below them only coarsely. The flops
 # are therefore taken branch by branch (clk_wr, clk_rd, then the ungated
-# clk) and gate by gate, and cut into chains of equal length. A chain then
-# changes branch at most once, and only where a branch ends inside it, which
-# leaves two such links for the hold repair.
+# clk) and gate by gate, and cut into chains of equal length. Only the two
+# chains in which a branch ends change branch, once each, and the hold
+# repair delays those two links like any other.
 proc centre {members} {
   set x 0
   set y 0
@@ -132,29 +132,52 @@ proc group_by_gate {members} {
   return $list
 }
 
-# A piece of a chain runs north through the west half of its groups and
-# back south through the east half, so both its ends lie near the test pins
-proc order_piece {members} {
-  set groups [lsort -real -index {0 0} [group_by_gate $members]]
-  set total [llength $members]
-  set north {}
-  set south {}
-  set count 0
-  foreach group $groups {
-    set size [llength [lindex $group 1]]
-    if {2 * $count + $size <= $total} {
-      lappend north $group
-    } else {
-      lappend south $group
+# Nearest member of a list to a point, by Manhattan distance
+proc nearest {members x y} {
+  set best 0
+  set least Inf
+  set index 0
+  foreach member $members {
+    set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+    if {$distance < $least} {
+      set least $distance
+      set best $index
     }
-    incr count $size
+    incr index
   }
+  return [list $best $least]
+}
+
+# A piece of a chain starts at the south edge below its centre and goes on
+# to the clock gate with the nearest flop, and through each gate's flops from
+# nearest to nearest.
+proc order_piece {members} {
+  set groups [lmap group [group_by_gate $members] {lindex $group 1}]
+  set x [lindex [centre $members] 0]
+  set y 0
   set order {}
-  foreach group [lsort -real -index {0 1} $north] {
-    lappend order {*}[lsort -integer -index 2 [lindex $group 1]]
-  }
-  foreach group [lsort -real -decreasing -index {0 1} $south] {
-    lappend order {*}[lsort -integer -decreasing -index 2 [lindex $group 1]]
+  while {[llength $groups]} {
+    set next 0
+    set least Inf
+    set index 0
+    foreach group $groups {
+      set distance [lindex [nearest $group $x $y] 1]
+      if {$distance < $least} {
+        set least $distance
+        set next $index
+      }
+      incr index
+    }
+    set group [lindex $groups $next]
+    set groups [lreplace $groups $next $next]
+    while {[llength $group]} {
+      set index [lindex [nearest $group $x $y] 0]
+      set member [lindex $group $index]
+      set group [lreplace $group $index $index]
+      lappend order $member
+      set x [lindex $member 1]
+      set y [lindex $member 2]
+    }
   }
   return $order
 }
@@ -188,7 +211,7 @@ dict for {branch members} $by_branch {
   lappend edges $end
   foreach first [lrange $edges 0 end-1] last [lrange $edges 1 end] {
     set piece [lrange $sorted [expr {$first - $start}] [expr {$last - $start - 1}]]
-    lappend sequence {*}[lmap member [order_piece $piece] {list {*}$member $branch}]
+    lappend sequence {*}[order_piece $piece]
   }
 }
 
@@ -220,7 +243,7 @@ set order($core_chains) [lmap member [order_piece $flops(reg_clk)] {lindex $memb
 
 set report [open $reports/scan_chains.rpt w]
 set listing [open $reports/scan_chains.txt w]
-puts $report [format "%-6s %-8s %-16s %7s %9s  %s" chain clock branch length inverted "last flop"]
+puts $report [format "%-6s %-8s %-16s %7s %9s %9s  %s" chain clock branch length "wire um" inverted "last flop"]
 
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set members $order($chain)
@@ -237,8 +260,16 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     set members [lreplace $members end end $kept]
   }
 
+  set wire 0
+  set last_point {}
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $members {
+    set box [$flop getBBox]
+    set point [list [$box xMin] [$box yMin]]
+    if {$last_point ne {}} {
+      set wire [expr {$wire + abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1])}]
+    }
+    set last_point $point
     [$flop findITerm SI] connect $previous
     set output [$flop findITerm QN]
     set previous [$output getNet]
@@ -275,7 +306,8 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   $input connect $previous
 
   set clock [expr {$chain < $core_chains ? "clk" : "reg_clk"}]
-  puts $report [format "%-6d %-8s %-16s %7d %9s  %s" $chain $clock $branch_of($chain) [llength $members] \
+  puts $report [format "%-6d %-8s %-16s %7d %9.0f %9s  %s" $chain $clock $branch_of($chain) [llength $members] \
+    [expr {double($wire) / $dbu}] \
     [expr {[llength $members] % 2 ? "yes" : "no"}] [[lindex $members end] getName]]
 }
 
