@@ -121,12 +121,11 @@ foreach inst [$block getInsts] {
   dict incr run_length $sink
 }
 
-# Launching element of a scan input, through buffers, hold cells and latches
+# Launching flop or port of an input, through buffers and hold cells
 proc scan_source {iterm} {
-  set latch {}
   while {[set net [$iterm getNet]] ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [list port [$bterm getName] $latch]
+      return [list port [$bterm getName]]
     }
     set driver [driver_of $net]
     if {$driver eq {}} {
@@ -135,21 +134,14 @@ proc scan_source {iterm} {
     set cell [$driver getInst]
     set master [master_of $cell]
     if {[string match SDF* $master]} {
-      return [list flop $cell $latch]
+      return [list flop $cell]
     }
-    if {[string match DLL* $master]} {
-      set latch $cell
-      set iterm [$cell findITerm D]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set iterm [$cell findITerm A]
-    } else {
+    if {![regexp {^(BUF|INV|HB)} $master]} {
       break
     }
-    if {$iterm eq "NULL"} {
-      break
-    }
+    set iterm [$cell findITerm A]
   }
-  return [list none {} $latch]
+  return [list none {}]
 }
 
 # ----------------------------------------------------------------------------
@@ -157,11 +149,10 @@ proc scan_source {iterm} {
 # ----------------------------------------------------------------------------
 
 set classes {
-  branch   "scan input, chain crosses root branches"
-  gate     "scan input, same branch, other clock gate"
-  leaf     "scan input, same gate, other leaf buffer"
+  branch   "scan input, neighbour on another root branch"
+  gate     "scan input, same branch, another clock gate"
+  leaf     "scan input, same clock gate, another leaf"
   same     "scan input, same leaf buffer"
-  latch    "scan input, behind a lockup latch"
   head     "scan input, first flop of a chain"
   port     "port registers and scan outputs"
   macro    "SRAM inputs"
@@ -182,13 +173,11 @@ dict for {sink count} $run_length {
     if {[[$inst getMaster] isBlock]} {
       set class macro
     } elseif {[string match SDF* $master] && $pin eq "SI"} {
-      lassign [scan_source $sink] kind source latch
+      lassign [scan_source $sink] kind source
       if {$kind eq "port"} {
         set class head
       } elseif {$kind ne "flop"} {
         set class other
-      } elseif {$latch ne {}} {
-        set class latch
       } else {
         lassign [clock_place [$inst findITerm CLK]] leaf gate branch
         lassign [clock_place [$source findITerm CLK]] source_leaf source_gate source_branch
@@ -213,9 +202,9 @@ dict for {sink count} $run_length {
 set file [open $output w]
 puts $file "hold cells of $checked"
 puts $file ""
-puts $file [format "%-44s %8s %8s" cause cells pins]
+puts $file [format "%-46s %8s %8s" cause cells pins]
 foreach {class text} $classes {
-  puts $file [format "%-44s %8d %8d" $text $cells($class) $pins($class)]
+  puts $file [format "%-46s %8d %8d" $text $cells($class) $pins($class)]
 }
-puts $file [format "%-44s %8d %8d" total $hold_cells [dict size $run_length]]
+puts $file [format "%-46s %8d %8d" total $hold_cells [dict size $run_length]]
 close $file
