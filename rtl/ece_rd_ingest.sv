@@ -169,9 +169,15 @@ module ece_rd_ingest (
   // Captures
   // --------------------------------------------------------------------------
 
+  // Writes by slot use one enable per slot, because an indexed write becomes a
+  // negative-start part-select in Yosys, which Verilator misreads
   always_ff @(posedge clk) begin
     if (take_table) begin
-      table_beats[256 * slot +: 256] <= port_data;
+      for (int s = 0; s < 2; s++) begin
+        if (slot == 1'(s)) begin
+          table_beats[256 * s +: 256] <= port_data;
+        end
+      end
     end
     if (take_trailer) begin
       trailer <= {trailer[1535:0], port_data};
@@ -198,13 +204,15 @@ module ece_rd_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (full_coded || full_raw) begin
-      block_raw[slot]              <= full_raw;
-      block_last[7 * slot +: 7]    <= count;
-      block_pad[3 * slot +: 3]     <= header_word[21:19];
-      block_total[11 * slot +: 11] <= header_word[18:8];
-      block_tmax[8 * slot +: 8]    <= header_word[7:0];
-      block_starts[5 * slot +: 5]  <= three_count;
+    for (int s = 0; s < 2; s++) begin
+      if ((full_coded || full_raw) && slot == 1'(s)) begin
+        block_raw[s]              <= full_raw;
+        block_last[7 * s +: 7]    <= count;
+        block_pad[3 * s +: 3]     <= header_word[21:19];
+        block_total[11 * s +: 11] <= header_word[18:8];
+        block_tmax[8 * s +: 8]    <= header_word[7:0];
+        block_starts[5 * s +: 5]  <= three_count;
+      end
     end
   end
 

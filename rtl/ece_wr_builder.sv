@@ -133,7 +133,15 @@ module ece_wr_builder (
         bin_length[j]  <= length_of[j];
         bin_product[j] <= product_of[j];
         bin_escape[j]  <= escape_of[j];
-        lengths[4 * (4 * read_group + j) +: 4] <= length_of[j];
+      end
+      // One enable per group, because an indexed write becomes a negative-start
+      // part-select in Yosys, which Verilator misreads
+      for (int g = 0; g < 16; g++) begin
+        if (read_group == 4'(g)) begin
+          for (int j = 0; j < 4; j++) begin
+            lengths[4 * (4 * g + j) +: 4] <= length_of[j];
+          end
+        end
       end
     end else if (state == ESCAPE) begin
       lengths[255:252] <= escape_length_of;
