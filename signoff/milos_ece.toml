@@ -74,18 +74,6 @@ from   = ["u_control.u_status_source.held_*"]
 reason = "status held data, loaded only while the handshake is idle and taken under the synchronized request"
 
 # ----------------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------------
-
-[[mutants.keep]]
-module = "ece_rd_ingest"
-reason = "Verilator 5.046 reads the negative-start part-selects that Yosys writes for the indexed slot writes here as unshifted"
-
-[[mutants.keep]]
-module = "ece_wr_builder"
-reason = "Verilator 5.046 reads the negative-start part-selects that Yosys writes for the indexed length writes here as unshifted"
-
-# ----------------------------------------------------------------------------
 # Registers that the register check cannot pair
 # ----------------------------------------------------------------------------
 
