@@ -30,7 +30,7 @@ EQUIV_REMOVED := scan_out
 # follows reg_we in place of the request
 EQUIV_FAULT   := reg_req reg_we
 
-.PHONY: equiv equiv_bad
+.PHONY: equiv equiv_bad equiv_rtl equiv_rtl_bad
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -115,3 +115,25 @@ equiv_bad: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
 	  echo "equiv_bad: the fault in $(EQUIV_DIR)/in/fault.v was not found (exit $$status)"; exit 1; \
 	fi; \
 	echo "equiv_bad: the fault in $(EQUIV_DIR)/in/fault.v was found"
+
+# ----------------------------------------------------------------------------
+# Rewritten modules against the frozen RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_FROZEN  ?= aa5914c
+EQUIV_MODULES ?= ece_wr_builder ece_rd_ingest
+EQUIV_RTL_DIR ?= build/equiv_rtl
+EQUIV_RTL     := SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(EQUIV_THREADS) bash tools/equiv_rtl.sh
+
+# The fault turns the slot enable of the table beat capture around
+EQUIV_FAULT_MODULE := ece_rd_ingest
+EQUIV_RTL_FAULT    := s/if (slot == 1'(s)) begin/if (slot != 1'(s)) begin/
+
+equiv_rtl:
+	@for module in $(EQUIV_MODULES); do \
+	  $(EQUIV_RTL) $$module $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/$$module || exit 1; \
+	done
+
+equiv_rtl_bad:
+	@$(EQUIV_RTL) $(EQUIV_FAULT_MODULE) $(EQUIV_FROZEN) \
+	  $(EQUIV_RTL_DIR)/$(EQUIV_FAULT_MODULE) "$(EQUIV_RTL_FAULT)"
