@@ -1956,6 +1956,47 @@ module milos_ece_tb;
     join
   endtask
 
+  // The core sends no status while rst_n is low, so the register side
+  // reads STATUS as zero after a register reset until rst_n ends
+  task automatic reg_reset_inside_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(CORE_RESET_MIN + 40);
+    pulse_reg_reset(REG_RESET_MIN);
+    wr_closed = 1;
+    rd_closed = 1;
+    wait_reg(RESET_ACT_EDGES + RELEASE_EDGES);
+    for (int i = 0; i < 3; i++) begin
+      reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a register reset inside a core reset");
+      wait_reg(20);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready("after a register reset inside a core reset");
+  endtask
+
+  // With the register side in reset no configuration transfer can complete,
+  // so a core reset that ends there leaves both directions refusing blocks
+  task automatic core_reset_inside_reg_reset();
+    configure(2'b11, 8'h7F);
+    wait_clk(200);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    wait_reg(4);
+    pulse_core_reset(CORE_RESET_MIN);
+    wr_closed = 1;
+    rd_closed = 1;
+    feed_traffic(1, 1, 8'h7F, KIND_NARROW);
+    wait_clk(600);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    wait_reg(RESET_ACT_EDGES + RELEASE_EDGES);
+    wait_clk(400);
+    configure(2'b11, 8'h7F);
+    wait_drain(20000, "after a core reset inside a register reset");
+    check_counters("after a core reset inside a register reset");
+  endtask
+
   task automatic run_reset_both();
     bit [31:0] data;
     int        started;
@@ -2024,6 +2065,8 @@ module milos_ece_tb;
     feed_traffic(2, 2, 8'h7F, KIND_NARROW);
     wait_drain(20000, "after idle resets");
     check_counters("after idle resets");
+    reg_reset_inside_core_reset();
+    core_reset_inside_reg_reset();
   endtask
 
   // ==========================================================================
