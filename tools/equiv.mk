@@ -30,7 +30,7 @@ EQUIV_REMOVED := scan_out
 # follows reg_we in place of the request
 EQUIV_FAULT   := reg_req reg_we
 
-.PHONY: equiv equiv_bad
+.PHONY: equiv equiv_bad equiv_rtl equiv_rtl_bad
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -133,3 +133,25 @@ equiv_a1:
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_a1 \
 	  EQUIV_NETLIST=$(A1_EQUIV_LAYOUT)/milos_ece_final.v \
 	  EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(A1_EQUIV_COPY)/milos_ece_a1.json"))["files"]))')"
+
+# ----------------------------------------------------------------------------
+# Rewritten modules against the frozen RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_FROZEN  ?= aa5914c
+EQUIV_MODULES ?= ece_wr_builder ece_rd_ingest
+EQUIV_RTL_DIR ?= build/equiv_rtl
+EQUIV_RTL     := SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(EQUIV_THREADS) bash tools/equiv_rtl.sh
+
+# The fault turns the slot enable of the table beat capture around
+EQUIV_FAULT_MODULE := ece_rd_ingest
+EQUIV_RTL_FAULT    := s/if (slot == 1'(s)) begin/if (slot != 1'(s)) begin/
+
+equiv_rtl:
+	@for module in $(EQUIV_MODULES); do \
+	  $(EQUIV_RTL) $$module $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/$$module || exit 1; \
+	done
+
+equiv_rtl_bad:
+	@$(EQUIV_RTL) $(EQUIV_FAULT_MODULE) $(EQUIV_FROZEN) \
+	  $(EQUIV_RTL_DIR)/$(EQUIV_FAULT_MODULE) "$(EQUIV_RTL_FAULT)"
