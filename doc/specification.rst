@@ -861,6 +861,24 @@ only from the third edge. On the free clock the reset clears it with the other
 handshake outputs. The root gate closes only while tvalid is low and the output
 queue is empty, so the register behaves as before in every other cycle.
 
+The code builder and the read ingest write their indexed registers through one
+enable for each index, in commit b4a0bcd ("Write lengths and slot captures
+through one enable per index"). The mutant check reads the RTL through Yosys,
+which wrote these writes as part-selects with a negative start that the
+check's simulator reads unshifted, so with no mutant on every testbench run
+failed and both modules had to be kept out of the draw. The equivalence checker
+proves both modules equal to the frozen RTL register by register, and the
+mutant check now draws in every module.
+
+The emitter copies its placement flags one by one, in commit f269d4b
+("Emitter: copy the placement flags one by one"). The register check of the
+sign-off command read the whole-array copy with the element order reversed, so
+it paired flag p with flag 27 - p and found 4,124 next states different in the
+emitter and its FIFO. Synthesis gives the same netlist byte for byte before and
+after the change, and the check now pairs every register.
+
+Run 11 (runs/README.rst) is the layout of the RTL with these four changes.
+
 15 Stepping A1
 ==============
 
