@@ -107,3 +107,33 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router violations
      - 18,356 hold cells, ECO added 2,615 cells, 587,945 components with fill
      - signoff_run8.rst
+   * - 8a
+     - GDS, sign-off slack only
+     - routed (run 8's netlist, chains by clock branch)
+     - +3.9 (sign-off, SS)
+     - 0
+     - +8.1 FF (sign-off)
+     - 0
+     - 0 router violations
+     - 5,586 hold cells against 18,356, cell area 21,081 against 23,062
+     - hold_cells.rst
+   * - 9
+     - GDS
+     - routed
+     - +11.9 (flow, SS)
+     - 0
+     - +21.9 SS, +7.5 FF (flow)
+     - 0
+     - 0 router violations
+     - stream reader and reset fixes; idle ratio 7.99% on extracted parasitics
+     - read_throughput.rst, reset_netlist.rst
+   * - 10
+     - stopped in synthesis
+     - routed
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - superseded by run 11 once the builder and ingest rewrite was ready
+     - none
