@@ -34,10 +34,15 @@ if {[llength [$eco_block getInsts]] != $cells_before} {
   error "the edit changed the cell count"
 }
 
-# Each change may take 30 spare gates
+# Each change may take 30 spare gates, and spare flops beside them
 set eco_limit 30
 foreach change [lsort -unique [dict values $eco_taken]] {
-  set used [llength [dict keys [dict filter $eco_taken value $change]]]
+  set used 0
+  foreach name [dict keys [dict filter $eco_taken value $change]] {
+    if {![string match SDF* [[[eco_inst $name] getMaster] getName]]} {
+      incr used
+    }
+  }
   if {$used > $eco_limit} {
     error "change $change takes $used spare gates, more than $eco_limit"
   }

@@ -142,22 +142,24 @@
    end
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -59,5 +59,6 @@
+@@ -55,5 +55,6 @@
                  low (DR-10)
  framing         write blocks ending early, late or never at beat 128, and
--                the read blocks of section 2.1 (DR-13)
-+                the read blocks of section 2.1 (DR-13), then the word
-+                count error of section 2.2
+-                the read blocks of section 2.2 (DR-13)
++                the read blocks of section 2.2 (DR-13), then the word
++                count error of section 2.3
  registers       reset values, read and write, write 1 to clear, unmapped
                  and aliased addresses, handshake timing, enables, TMAX
-@@ -121,7 +122,20 @@
+@@ -174,16 +175,30 @@
  
  The exponents of a corrupt block are not checked, but its sign and mantissa
 -bits must be known. Two raw blocks of random data are sent first, so that
-+bits must be known, and its word count error bit is not checked. Two raw blocks of random data are sent first, so that
- both read slots hold stale rows past the end of the short blocks.
- 
-+2.2 Word count error
+-both read slots hold stale rows past the end of the short blocks.
++bits must be known, and its word count error bit is not checked. Two raw
++blocks of random data are sent first, so that both read slots hold stale
++rows past the end of the short blocks.
++
++2.3 Word count error
 +--------------------
 +
 +After the framing blocks, the framing run sends clean coded blocks, which
@@ -169,9 +171,24 @@
 +such a block, which must leave no other STATUS bit changed. The exact
 +collision of a clear with a set is tested in the unit bench of the register
 +port, which can see the take edge.
-+
+ 
  3 Running
  =========
+ 
+-The runs start from the root of the checkout, because the vectors are read
+-from ``tests/cases``. The simulator needs the RTL, the macro models in
+-``tb/macros``, the clock gate model in ``tb/cells``, and then
+-``tb/ece_tb_pkg.sv`` and ``tb/milos_ece_tb.sv`` in that order. The kit has
+-no simulation model of ``ICGx2_ASAP7_75t_L``, so ``tb/cells`` holds one (an
+-enable latch open while CLK is low, and an AND). Sign-off supplies its own
++The runs start from the root of the checkout, because the vectors of
++stepping A1 are read from ``build/a1/tests/cases``. The simulator needs the
++RTL, the macro models in ``tb/macros``, the clock gate model in
++``tb/cells``, and then ``tb/ece_tb_pkg.sv`` and ``tb/milos_ece_tb.sv`` in
++that order. The kit has no simulation model of ``ICGx2_ASAP7_75t_L``, so
++``tb/cells`` holds one (an enable latch open while CLK is low, and an AND). Sign-off supplies its own
+ kit cells and does not read it. The tools and their command lines are
+ described in ``tools/README.rst``.
 --- a/tb/ece_tb_pkg.sv
 +++ b/tb/ece_tb_pkg.sv
 @@ -23,5 +23,5 @@
@@ -183,14 +200,39 @@
  
 --- a/tb/milos_ece_tb.sv
 +++ b/tb/milos_ece_tb.sv
-@@ -980,5 +980,5 @@
+@@ -868,5 +868,5 @@
+   bit [31:0]  vector_meta [0:2];
+ 
+-  // Fabric blocks and their memory-side streams from tests/cases
++  // Fabric blocks and their memory-side streams from the A1 vectors
+   task automatic load_case(input string name, output ece_tb_block fab[$], output ece_tb_block mem[$],
+                            output bit [7:0] maximum);
+@@ -883,5 +883,5 @@
+     mem.delete();
+     maximum = 8'h7F;
+-    path = {"tests/cases/", name, "_meta.hex"};
++    path = {"build/a1/tests/cases/", name, "_meta.hex"};
+     handle = $fopen(path, "r");
+     if (handle == 0) begin
+@@ -893,7 +893,7 @@
+       vector_meta[i] = 0;
+     end
+-    $readmemh({"tests/cases/", name, "_meta.hex"}, vector_meta);
+-    $readmemh({"tests/cases/", name, "_fab.hex"}, vector_fab);
+-    $readmemh({"tests/cases/", name, "_mem.hex"}, vector_mem);
++    $readmemh({"build/a1/tests/cases/", name, "_meta.hex"}, vector_meta);
++    $readmemh({"build/a1/tests/cases/", name, "_fab.hex"}, vector_fab);
++    $readmemh({"build/a1/tests/cases/", name, "_mem.hex"}, vector_mem);
+     blocks = vector_meta[0];
+     beats = vector_meta[1];
+@@ -983,5 +983,5 @@
  
    task automatic clear_status();
 -    reg_write(ADDR_STATUS, STATUS_WR_FRAME | STATUS_RD_FRAME);
 +    reg_write(ADDR_STATUS, STATUS_WR_FRAME | STATUS_RD_FRAME | STATUS_WORDS);
    endtask
  
-@@ -1422,5 +1422,7 @@
+@@ -1480,5 +1480,7 @@
      send_read(good, 8'h7F);
      wait_drain(20000, label);
 -    check_status(STATUS_READY | (frame_error ? STATUS_RD_FRAME : 32'h0), {label, " STATUS"});
@@ -199,7 +241,7 @@
 +               (mode == EXPECT_ANY) ? ~STATUS_WORDS : 32'hFFFF_FFFF, {label, " STATUS"});
    endtask
  
-@@ -1515,4 +1517,103 @@
+@@ -1573,4 +1575,103 @@
      clear_status();
      check_status(STATUS_READY, "STATUS after clearing");
 +    word_count_errors();
@@ -303,7 +345,7 @@
 +    check_status(STATUS_READY, "STATUS at the end of the word count tests");
    endtask
  
-@@ -1758,5 +1859,5 @@
+@@ -1816,5 +1917,5 @@
      reg_write(ADDR_STATUS, STATUS_WR_FRAME);
      reg_expect(ADDR_STATUS, STATUS_READY | STATUS_RD_FRAME, 32'hFFFF_FFFF, "STATUS after clearing WR_FRAME");
 -    reg_write(ADDR_STATUS, STATUS_READY | STATUS_SPARE | STATUS_RD_FRAME);

@@ -26,29 +26,30 @@ a1_sources:
 # Bench
 # ----------------------------------------------------------------------------
 
-A1_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DIR)/design.json"))["files"]))')
-A1_TESTS     = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("$(A1_DIR)/design.json"))["bench"]["plusargs"]))')
-A1_BENCH     = tb/milos_ece_tb.sv tb/ece_tb_pkg.sv tb/macros/*.sv tb/cells/*.sv
+A1_DESIGN    := $(A1_DIR)/milos_ece_a1.json
+A1_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN)"))["files"]))')
+A1_TESTS      = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("$(A1_DESIGN)"))["bench"]["plusargs"]))')
+A1_BENCH      = $(addprefix $(A1_DIR)/,tb/milos_ece_tb.sv tb/ece_tb_pkg.sv tb/macros/*.sv tb/cells/*.sv)
 
-# Every run of the copy's design.json, from the copy, because the bench reads
-# its vectors from tests/cases. The simulator exits with 0 on a failed run, so
-# each verdict is read from its log.
-a1_bench: a1_sources a1_unit
+# Every run of the copy's design description, from the project's root as in
+# sign-off, where the patched bench reads the A1 vectors. The simulator exits
+# with 0 on a failed run, so each verdict is read from its log.
+a1_bench: a1_design a1_unit
 	mkdir -p $(A1_DIR)/bench
-	cd $(A1_DIR) && for run in $(A1_TESTS); do \
+	for run in $(A1_TESTS); do \
 	  name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
 	  $(SIM) $(SIM_FLAGS) --top $(BENCH_TOP) --seed 1 -v $(CELL_MODELS) $(A1_RTL) $(A1_BENCH) \
-	    $$(echo $$run | tr ':' ' ') > bench/$$name.log 2>&1 || exit 1; \
-	  grep -qx 'BENCH PASS' bench/$$name.log || { tail -n 5 bench/$$name.log; exit 1; }; \
+	    $$(echo $$run | tr ':' ' ') > $(A1_DIR)/bench/$$name.log 2>&1 || exit 1; \
+	  grep -qx 'BENCH PASS' $(A1_DIR)/bench/$$name.log || { tail -n 5 $(A1_DIR)/bench/$$name.log; exit 1; }; \
 	  echo "$$run passed"; \
 	done
 
 # The unit bench of the register port sees the take edge, so the collision of
 # a clear with a set is tested there
-a1_unit: a1_sources
+a1_unit: a1_design
 	mkdir -p $(A1_DIR)/bench
-	cd $(A1_DIR) && $(SIM) $(SIM_FLAGS) --top ece_control_tb --seed 1 -v $(CELL_MODELS) $(A1_RTL) \
-	  tb/unit/ece_control_tb.sv > bench/unit_control.log 2>&1
+	$(SIM) $(SIM_FLAGS) --top ece_control_tb --seed 1 -v $(CELL_MODELS) $(A1_RTL) \
+	  $(A1_DIR)/tb/unit/ece_control_tb.sv > $(A1_DIR)/bench/unit_control.log 2>&1
 	grep -qx 'BENCH PASS' $(A1_DIR)/bench/unit_control.log || { tail -n 5 $(A1_DIR)/bench/unit_control.log; exit 1; }
 
 # ============================================================================
@@ -58,7 +59,7 @@ a1_unit: a1_sources
 # The routed A0 database, by default the one that the flow builds here
 A0_DIR       ?= build/flow
 A1_LAYOUT    ?= build/a1_layout
-A1_CHANGES   ?= eco/a1_threshold.tcl
+A1_CHANGES   ?= eco/a1_threshold.tcl eco/a1_word_status.tcl
 
 A1_ENV        = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(A1_LAYOUT) FLOW_NETLIST=$(A0_DIR)/milos_ece_final.v \
                 FLOW_SDC=$(FLOW_SDC) ECO_START=$(A0_DIR)/milos_ece_final.odb ECO_CHANGES="$(A1_CHANGES)"

@@ -59,6 +59,117 @@ proc eco_pin_on {inst net} {
   return [lindex $found 0]
 }
 
+# Net of a top-level port, behind its port buffer where it has one
+proc eco_port_net {name} {
+  set bterm [$::eco_block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  set inputs [eco_inputs $net]
+  if {[llength $inputs] == 1} {
+    set inst [[lindex $inputs 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [eco_net_of $inst Y]
+    }
+  }
+  return $net
+}
+
+proc eco_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc eco_is_inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
+# The complement of net, from an inverter that it already drives
+proc eco_inverse {net} {
+  foreach iterm [eco_inputs $net] {
+    set inst [$iterm getInst]
+    if {[eco_is_inverter $inst] && ![string match spare_* [$inst getName]]} {
+      return [eco_net_of $inst Y]
+    }
+  }
+  error "net [$net getName] drives no inverter"
+}
+
+# The input net of the inverter that drives net
+proc eco_inverted_from {net} {
+  set inst [eco_driver $net]
+  if {![eco_is_inverter $inst]} {
+    error "net [$net getName] is not driven by an inverter"
+  }
+  return [eco_net_of $inst A]
+}
+
+# The complement of net, from the inverter that drives it or one that it
+# drives
+proc eco_complement {net} {
+  set driver [eco_driver $net]
+  if {[eco_is_inverter $driver] && ![string match spare_* [$driver getName]]} {
+    return [eco_net_of $driver A]
+  }
+  return [eco_inverse $net]
+}
+
+# Whether target lies in the fan-in of net within depth cells
+proc eco_reaches {net target depth} {
+  if {[$net getName] eq [$target getName]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" &&
+          [eco_reaches [$input getNet] $target [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The copy of net behind its buffers whose driver lies nearest to the point.
+# A new load then hangs on a local branch, not on the root of a tree.
+proc eco_nearest_copy {net point} {
+  lassign $point x y
+  set best $net
+  lassign [eco_center [eco_driver $net]] bx by
+  set best_distance [expr {abs($bx - $x) + abs($by - $y)}]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [eco_inputs $current] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set copy [eco_net_of $inst Y]
+      lappend queue $copy
+      lassign [eco_center $inst] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 proc eco_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -94,8 +205,9 @@ proc eco_spare_free {inst} {
 }
 
 # Takes the free spare of the master nearest to the point, and frees its
-# inputs from the tie net
-proc eco_take_spare {master point} {
+# inputs from the tie net. The pattern picks among spares by name, such as
+# the spare flops of one clock.
+proc eco_take_spare {master point {pattern spare_*}} {
   lassign $point x y
   if {![info exists ::eco_spares]} {
     set ::eco_spares [dict create]
@@ -111,7 +223,8 @@ proc eco_take_spare {master point} {
   set best {}
   set best_distance {}
   foreach inst [dict get $::eco_spares $master] {
-    if {[dict exists $::eco_taken [$inst getName]] || ![eco_spare_free $inst]} {
+    if {![string match $pattern [$inst getName]] || [dict exists $::eco_taken [$inst getName]] ||
+        ![eco_spare_free $inst]} {
       continue
     }
     lassign [eco_center $inst] sx sy
@@ -122,7 +235,7 @@ proc eco_take_spare {master point} {
     }
   }
   if {$best eq {}} {
-    error "no free spare $master"
+    error "no free spare $master named $pattern"
   }
   dict set ::eco_taken [$best getName] $::eco_change
 
@@ -172,8 +285,8 @@ proc eco_connect {inst pin net} {
 
 # Gate of the master on the spare nearest to the point, with its pins on the
 # nets given as {pin net ...}
-proc eco_gate {master point connections} {
-  set inst [eco_take_spare $master $point]
+proc eco_gate {master point connections {pattern spare_*}} {
+  set inst [eco_take_spare $master $point $pattern]
   foreach {pin net} $connections {
     eco_connect $inst $pin $net
   }
