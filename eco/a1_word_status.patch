@@ -232,7 +232,22 @@
 +    reg_write(ADDR_STATUS, STATUS_WR_FRAME | STATUS_RD_FRAME | STATUS_WORDS);
    endtask
  
-@@ -1480,5 +1480,7 @@
+@@ -1074,5 +1074,6 @@
+     worst_rd_cycles = 0.0;
+ 
+-    // 7-bit codes in bins 0 to 62, a 5-bit code in bin 5
++    // 7-bit codes in bins 0 to 62, a 5-bit code in bin 5. These blocks save
++    // less than an eighth, so stepping A1 stores them raw.
+     for (int bin = 0; bin < 63; bin++) begin
+       counts.push_back((bin == 5) ? 126 : 31);
+@@ -1083,5 +1084,5 @@
+                                                         $sformatf("dense7 block %0d", b)));
+     end
+-    sustain("dense7", blocks);
++    sustain("dense7", blocks, 0);
+ 
+     // 8-bit codes in bins 1 to 62, in one run of 58 steps
+@@ -1480,5 +1481,7 @@
      send_read(good, 8'h7F);
      wait_drain(20000, label);
 -    check_status(STATUS_READY | (frame_error ? STATUS_RD_FRAME : 32'h0), {label, " STATUS"});
@@ -241,7 +256,7 @@
 +               (mode == EXPECT_ANY) ? ~STATUS_WORDS : 32'hFFFF_FFFF, {label, " STATUS"});
    endtask
  
-@@ -1573,4 +1575,103 @@
+@@ -1573,4 +1576,103 @@
      clear_status();
      check_status(STATUS_READY, "STATUS after clearing");
 +    word_count_errors();
@@ -345,7 +360,7 @@
 +    check_status(STATUS_READY, "STATUS at the end of the word count tests");
    endtask
  
-@@ -1816,5 +1917,5 @@
+@@ -1816,5 +1918,5 @@
      reg_write(ADDR_STATUS, STATUS_WR_FRAME);
      reg_expect(ADDR_STATUS, STATUS_READY | STATUS_RD_FRAME, 32'hFFFF_FFFF, "STATUS after clearing WR_FRAME");
 -    reg_write(ADDR_STATUS, STATUS_READY | STATUS_SPARE | STATUS_RD_FRAME);

@@ -6,7 +6,7 @@ A1_DIR      := build/a1
 A1_PATCHES  := eco/a1_threshold.patch eco/a1_word_status.patch
 A1_COPIED   := rtl tb model doc constraints flow design.json
 
-.PHONY: a1_sources a1_bench a1_unit
+.PHONY: a1_sources a1_bench a1_unit a1_synth
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -51,6 +51,20 @@ a1_unit: a1_design
 	$(SIM) $(SIM_FLAGS) --top ece_control_tb --seed 1 -v $(CELL_MODELS) $(A1_RTL) \
 	  $(A1_DIR)/tb/unit/ece_control_tb.sv > $(A1_DIR)/bench/unit_control.log 2>&1
 	grep -qx 'BENCH PASS' $(A1_DIR)/bench/unit_control.log || { tail -n 5 $(A1_DIR)/bench/unit_control.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The sign-off equivalence check compares the A1 layout with this netlist,
+# and the proof of the A1 netlist can take its hints
+A1_SYN_DIR := build/a1_syn
+
+a1_synth: a1_design
+	rm -rf $(A1_SYN_DIR)
+	mkdir -p $(A1_SYN_DIR)
+	$(call synthesize,$(TOP),$(A1_DIR)/$(FUNC_SDC),$(A1_SYN_DIR),$(A1_RTL)) 2> $(A1_SYN_DIR)/synth.log
+	cp $(A1_DIR)/$(FUNC_SDC) $(A1_SYN_DIR)/$(TOP).sdc
 
 # ============================================================================
 # ECO on the routed A0 database

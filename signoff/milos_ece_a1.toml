@@ -43,11 +43,24 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The 33 nets that the limit edit touches (a1_nets.rpt). The word count edit
-# adds its own, and this bound follows it.
+# The nets that the edits touch (a1_nets.rpt), 33 for the limit and 75 for
+# the word count error
 [[goal]]
 figure = "nets_rerouted"
-max = 33
+max = 108
+
+# Spare gates of each change, as a1_spares.rpt lists them. No check measures
+# them, so they are recorded here against the bound of 30, which the ECO
+# script also enforces. Spare flops are not counted.
+[[goal]]
+figure = "spare_gates_limit"
+value = "14"
+max = 30
+
+[[goal]]
+figure = "spare_gates_word_count"
+value = "30"
+max = 30
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -105,8 +118,8 @@ reason = "configuration held data, loaded only while the handshake is idle and t
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.u_status_source.held_*"]
-reason = "status held data, loaded only while the handshake is idle and taken under the synchronized request"
+from   = ["u_control.u_status_source.held_*", "spare_1_8_2_flop_clk"]
+reason = "status held data, loaded only while the handshake is idle and taken under the synchronized request. The spare flop holds the word count error bit, on the clock gate of the other held bits"
 
 # ----------------------------------------------------------------------------
 # Mutants
