@@ -944,32 +944,40 @@ after rst_n comes before the core can complete a configuration transfer. This
 clears the bit after either reset without a reset input of its own, and the
 register side needs no other sign of rst_n.
 
-The gate-level edit uses the following cells. The nets named are those of A0's
-netlist, and every spare scan flop has only an inverted output, which the
-polarities below use.
+The netlist of A0 has no complement of the load enable, no complement of
+take and no STATUS write select of its own. The edit therefore differs from a
+plain mapping of the RTL in three places. The held flop is clocked by the
+clock gate of the other held bits, so that it needs no multiplexer. The last
+gate of the compare tree is folded into the gate at the pending flop. The bit
+joins the read data at the input of the reg_rdata[2] gate that takes the
+other read sources, which needs one gate. The cells are listed below. Every
+spare scan flop has only an inverted output, which the polarities use.
 
 ============================================================ ====== =====
 New logic                                                    Gates  Flops
 ============================================================ ====== =====
-XOR or XNOR of words_taken[i] and words_header[i], i = 0..10  11
-tree of two-input gates to NOT(evt_coded AND a difference)   11
-core_rst OR load of the status source                        1
-OAI21 at the pending flop, from its inverted output, the     1      1 (clk)
-previous gate and the tree
-AOI22 at the held flop, a load-enabled copy of the pending   1      1 (clk)
-flop from both inverted outputs
-AND of reg_wdata[2] with the STATUS write select             1
-OR of that with the inverted READY copy                      1
-OAI22 at the WORD_ERR flop, from its inverted output, the    1      1
-previous gate, the inverted held bit and the inverted take          (reg_clk)
-OR of the inverted STATUS address and read selects, and      2
-OAI21 that joins the bit into the D pin of reg_rdata[2]
-total                                                        30     3
+XOR of words_taken[i] and words_header[i], i = 0..9, and      11
+XNOR for bit 10, from the inverted register outputs
+NOR of each pair of bits 0 to 9, NAND of the pairs and of     10
+bit 10, OR and NOR to a net that is 1 when no bit differs
+core_rst OR load of the status source                         1
+OAI22 at the pending flop, from its inverted output, the      1      1 (clk)
+previous gate, the inverted evt_coded and the tree
+INV from the pending flop into the held flop, which is        1      1 (clk,
+clocked by the load-gated clock of the held data                     gated)
+NAND of request_sync and the inverted acknowledge (NOT take)  1
+NAND of the STATUS address select and reg_wdata[2], then      2
+NOR with the inverted write
+OR of that with the inverted READY copy                       1
+OAI22 at the WORD_ERR flop, from its inverted output, the     1      1
+previous gate, the inverted held bit and NOT take                    (reg_clk)
+OAI21 of the inverted STATUS select, the inverted WORD_ERR    1
+and the inverted other sources of bit 2, in place of their
+inverter at the reg_rdata[2] gate
+total                                                         30     3
 ============================================================ ====== =====
 
-The XOR and XNOR gates come from those placed beside the word count registers,
-and the register side gates from those beside the register port. The count
-assumes that the netlist holds load and its complement, the complement of
-take, the STATUS write select and the complement of the READY copy, as the
-synthesis of A0 does. A missing complement needs an INV of the same square,
-and the change has no margin left for one.
+The XOR and XNOR gates come from those placed beside the word count
+registers, and the register side gates from those beside the register port.
+The inverter that fed the other sources to the reg_rdata[2] gate stays in
+place with no load. The edit has no gate of margin left.
