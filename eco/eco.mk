@@ -154,4 +154,18 @@ a1_spare_map: $(A1_LAYOUT)/milos_ece_final.odb
 	python3 eco/spare_map.py $(A1_LAYOUT)/milos_ece_final.def $(A1_LAYOUT)/reports/a1_spares.rpt \
 	  $(A1_LAYOUT)/spare_map.txt
 
+# ----------------------------------------------------------------------------
+# Sign-off of stepping A1
+# ----------------------------------------------------------------------------
+
+# After A0's flow: the patched bench, synthesis of the patched RTL, the ECO
+# to GDS and views, the layer compare and spare map, the proof of the A1
+# netlist and the whole sign-off run
+.PHONY: signoff_a1
+
+signoff_a1: a1_bench a1_synth a1_handoff a1_compare a1_compare_bad a1_spare_map
+	$(MAKE) --no-print-directory equiv_a1 A1_EQUIV_LAYOUT=$(A1_LAYOUT) A1_EQUIV_COPY=$(A1_DIR)
+	signoff run signoff/milos_ece_a1.toml -j 4 -D a0_dir=$(A0_DIR) -D a1_layout=$(A1_LAYOUT) \
+	  --out build/signoff/milos_ece_a1
+
 endif

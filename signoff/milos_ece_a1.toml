@@ -6,14 +6,15 @@ include = "signoff/milos_ece.limits.toml"
 design  = "build/a1/milos_ece_a1.json"
 patience = 3
 
-# The routed A0 database that the ECO starts from
+# The routed A0 database that the ECO starts from, and the A1 layout
 [vars]
-a0_dir = "build/flow"
+a0_dir    = "build/flow"
+a1_layout = "build/a1_layout"
 
 [files]
 synth = "build/a1_syn/milos_ece.v"
-def   = "build/a1_layout/milos_ece_final.def"
-gds   = "build/a1_layout/milos_ece.gds"
+def   = "$a1_layout/milos_ece_final.def"
+gds   = "$a1_layout/milos_ece.gds"
 
 # ----------------------------------------------------------------------------
 # Metal-only change
