@@ -121,15 +121,18 @@ equiv_bad: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The A1 netlist of the ECO against the patched copy of the RTL, with the
-# same job, libraries and hints as A0. The ECO adds no register of synthesis,
-# only spare flops, which the hints do not name.
+# same job and libraries as A0. The hints come from the synthesis that made
+# the A0 netlist under the ECO, because hints of a later synthesis left the
+# search with no answer. The ECO adds no register of synthesis, only spare
+# flops, which the hints do not name.
 A1_EQUIV_LAYOUT ?= build/a1_layout
 A1_EQUIV_COPY   ?= build/a1
+A1_EQUIV_HINTS  ?= $(EQUIV_HINTS)
 
 .PHONY: equiv_a1
 
 equiv_a1:
 	test -f $(A1_EQUIV_COPY)/milos_ece_a1.json || { echo "no patched copy in $(A1_EQUIV_COPY)"; exit 1; }
-	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_a1 \
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_a1 EQUIV_HINTS=$(A1_EQUIV_HINTS) \
 	  EQUIV_NETLIST=$(A1_EQUIV_LAYOUT)/milos_ece_final.v \
 	  EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(A1_EQUIV_COPY)/milos_ece_a1.json"))["files"]))')"
