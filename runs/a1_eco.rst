@@ -77,21 +77,35 @@ crossings   PASS     6 of 6
 equiv       PASS     6 of 6, against the synthesis of the patched RTL
 =========== ======== ==========================================================
 
-The groups rtl, slack, electrical and routing had not reported when this
-record was written, and are not judged here.
+The groups rtl, slack, electrical and routing did not report. The sign-off
+run of the seven longer groups was ended by the kernel's out-of-memory killer
+after about 20 minutes, while another design's sign-off and two proofs shared
+the machine. Their timing runs had started for every mode and corner. They
+must run again on their own.
 
 4 Proof
 =======
 
-``make equiv_a1`` proves the A1 netlist against the patched RTL with the
-hints of run 9's synthesis. It ran for the whole budget of 1,800 s with two
-points open, the reg_rdata register (bit 2) and build_coded, which are the
-two points that the changes touch. A second try with the hints of the
-patched RTL's own synthesis (build/a1_syn) proved build_coded and still had
-reg_rdata bit 2 open after 240 s. No difference was found in either run.
-The register-by-register equivalence group of sign-off, which pairs the
-spare flops with the new RTL registers, passed on the same layout. The proof
-is not a pass until the checker ends with EQUIVALENT.
+``make equiv_a1`` ran the checker on the A1 netlist against the patched RTL
+with the hints of run 9's synthesis. It failed with no answer.
+
+.. code-block:: text
+
+   diagnosis: 47870 registers have no partner
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+   used up its share at 1708 s; no-proof no relation between the registers was found
+
+The open points listed during the search were the reg_rdata register (bit 2)
+and build_coded, the two points that the changes touch. A second try with
+the hints of the patched RTL's own synthesis (build/a1_syn) proved
+build_coded and still had reg_rdata bit 2 open after 480 s, when it was
+stopped to free memory. No difference was found in either run. Since no
+relation was found between any registers, the set-up is the first suspect,
+not the edit. The register-by-register equivalence group of sign-off, which
+pairs the spare flops with the new RTL registers, passed on the same layout.
+The same job has not yet been run on the A0 netlist of run 9, which would
+tell the two apart. The proof stays a failure until the checker ends with
+EQUIVALENT.
 
 5 Before and after
 ==================
