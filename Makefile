@@ -122,4 +122,5 @@ SIGNOFF_FLAGS ?=
 
 signoff: synth routed handoff
 	$(MAKE) -j 4 own_checks equiv fourstate_netlist fourstate_netlist_bad
-	signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	$(MAKE) signoff_a1

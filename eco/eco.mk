@@ -163,9 +163,13 @@ a1_spare_map: $(A1_LAYOUT)/milos_ece_final.odb
 # netlist and the whole sign-off run
 .PHONY: signoff_a1
 
+# The sign-off run goes ahead when the proof fails, so that both verdicts are
+# seen; the target fails if either does
 signoff_a1: a1_bench a1_synth a1_handoff a1_compare a1_compare_bad a1_spare_map
-	$(MAKE) --no-print-directory equiv_a1 A1_EQUIV_LAYOUT=$(A1_LAYOUT) A1_EQUIV_COPY=$(A1_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory equiv_a1 A1_EQUIV_LAYOUT=$(A1_LAYOUT) A1_EQUIV_COPY=$(A1_DIR) || status=1; \
 	signoff run signoff/milos_ece_a1.toml -j 4 -D a0_dir=$(A0_DIR) -D a1_layout=$(A1_LAYOUT) \
-	  --out build/signoff/milos_ece_a1
+	  --out build/signoff/milos_ece_a1 || status=1; \
+	exit $$status
 
 endif
