@@ -1,0 +1,60 @@
+.. ==========================================================================
+.. ci_time.rst  Where the time of a CI run goes
+.. ==========================================================================
+
+=========================
+CI run time
+=========================
+
+The clean CI run of the last landing took 60 minutes against an aim of 30.
+The run of .ci/run below was made on a clean clone of the commit of run 11
+with an empty HOME, while the whole sign-off run of run 11 used up to eight
+other cores on the same machine.
+
+1 Where the time goes
+=====================
+
+CI runs in two phases. The first runs the function checks of the sign-off
+command (lock, design, bench, coverage, mutants) beside synthesis, the layout
+flow to GDS and the early sign-off run on the placed design. The second runs
+the sign-off command's layout checks on the routed layout beside the own
+checks and the equivalence proof. The times below are from that run.
+
+================================== ============ ===============================
+Step                               Minutes      Note
+================================== ============ ===============================
+function checks                    14           mutants 822 s with six jobs
+synthesis and layout to GDS        about 12     laypnr stages, eight threads
+early sign-off, placed design      9            sdc, constrained, exceptions
+first phase, end to end            19
+layout checks, routed layout       38           routing 2,291 s, macros 1,463 s
+own checks and equivalence         under 20     four at a time
+whole run                          57           stopped by a fault, see below
+================================== ============ ===============================
+
+The routing check binds the second phase. It reads the layout, then runs the
+deck on two tiles of the die one after the other and drills into each tile's
+quarters (about 24 minutes for the first tile alone), so more jobs do not
+shorten it. Nothing else in the run repeats: synthesis and the flow run once,
+the own checks reuse the routed layout, and the function checks share one
+build of the testbench.
+
+2 Changes
+=========
+
+The second phase now runs its four groups side by side (``make -j 4``), which
+took the own checks and the proof off the path of the routing check, and the
+function checks run six mutant jobs instead of four. The idle power check
+reads the hand-off's extracted parasitics, which adds the two hand-off
+sessions (under a minute) to the own checks.
+
+The run stopped with exit 2 after 57 minutes: a variable of the module proofs
+had taken the name of the RTL list of the netlist proof, so ``make equiv``
+could not read its sources. The fix (commit becd273) was checked by running
+the second phase's own checks and proof again in the same clone.
+
+3 Open
+======
+
+CI stays near an hour, bound by the routing check's serial tiles. The aim of
+30 minutes is not met.
