@@ -49,9 +49,10 @@ what has been run, and names the run.
      - Root gates held open during reset and eight cycles after, handshake
        outputs cleared by the reset itself (section 4.3).
      - four-state run of reset_both (make fourstate); bench runs reset_core, reset_both
-     - passed: four-state reset_both on the RTL, seeds 1 to 3; on the layout
-       netlist mc_wr_tvalid stays unknown to the fifth edge of reset, two
-       edges later than the specification states (open)
+     - passed: four-state reset_both on the RTL and on the final layout
+       netlist of run 11 (make fourstate_netlist), seeds 1 to 3, after
+       mc_wr_tvalid moved to the free clock (run 5's netlist had it unknown
+       to the fifth edge)
    * - DR-4
      - A beat offered on the wake edge was counted by the fabric but never
        clocked in, and a wake flop beside the root broke the port-register
