@@ -144,7 +144,7 @@ equiv_a1:
 EQUIV_FROZEN  ?= aa5914c
 EQUIV_MODULES ?= ece_wr_builder ece_rd_ingest
 EQUIV_RTL_DIR ?= build/equiv_rtl
-EQUIV_RTL     := SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(EQUIV_THREADS) bash tools/equiv_rtl.sh
+EQUIV_MODULE  := SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(EQUIV_THREADS) bash tools/equiv_rtl.sh
 
 # The fault turns the slot enable of the table beat capture around
 EQUIV_FAULT_MODULE := ece_rd_ingest
@@ -152,9 +152,9 @@ EQUIV_RTL_FAULT    := s/if (slot == 1'(s)) begin/if (slot != 1'(s)) begin/
 
 equiv_rtl:
 	@for module in $(EQUIV_MODULES); do \
-	  $(EQUIV_RTL) $$module $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/$$module || exit 1; \
+	  $(EQUIV_MODULE) $$module $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/$$module || exit 1; \
 	done
 
 equiv_rtl_bad:
-	@$(EQUIV_RTL) $(EQUIV_FAULT_MODULE) $(EQUIV_FROZEN) \
+	@$(EQUIV_MODULE) $(EQUIV_FAULT_MODULE) $(EQUIV_FROZEN) \
 	  $(EQUIV_RTL_DIR)/$(EQUIV_FAULT_MODULE) "$(EQUIV_RTL_FAULT)"
