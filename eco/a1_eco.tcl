@@ -35,7 +35,8 @@ if {[llength [$eco_block getInsts]] != $cells_before} {
 }
 
 # Each change may take 30 spare gates, and spare flops beside them
-set eco_limit 30
+set eco_limit   30
+set spare_gates [dict create]
 foreach change [lsort -unique [dict values $eco_taken]] {
   set used 0
   foreach name [dict keys [dict filter $eco_taken value $change]] {
@@ -43,6 +44,7 @@ foreach change [lsort -unique [dict values $eco_taken]] {
       incr used
     }
   }
+  dict set spare_gates $change $used
   if {$used > $eco_limit} {
     error "change $change takes $used spare gates, more than $eco_limit"
   }
@@ -67,7 +69,43 @@ foreach name [lsort [dict keys $eco_touched]] {
 }
 close $report
 
-puts "a1_eco: [dict size $eco_taken] spare gates, [dict size $eco_touched] nets to route"
+# Every spare flop taken must name the register that it holds
+set report [open $reports/a1_registers.rpt w]
+foreach name [lsort [dict keys $eco_taken]] {
+  if {![string match SDF* [[[eco_inst $name] getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $eco_holds $name]} {
+    error "spare flop $name holds no named register"
+  }
+  puts $report [format "%-28s %-48s %s" $name [dict get $eco_holds $name] [dict get $eco_taken $name]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Sign-off include
+# ----------------------------------------------------------------------------
+
+# The spare counts and the spare flop of the held status data change with
+# the database, so the sign-off configuration includes them from here
+set include [open $reports/a1_signoff.toml w]
+puts $include "# Written by eco/a1_eco.tcl from the spares that the A1 edit took\n"
+dict for {change used} $spare_gates {
+  puts $include "\[\[goal\]\]\nfigure = \"spare_gates_$change\"\nvalue  = \"$used\"\nmax    = $eco_limit\n"
+}
+set held {}
+dict for {name register} $eco_holds {
+  if {[string match u_control.u_status_source.held_* $register]} {
+    lappend held "\"$name\""
+  }
+}
+if {[llength $held]} {
+  puts $include "\[\[crossing\]\]\nscheme = \"qualified\"\nfrom   = \[[join $held {, }]\]"
+  puts $include "reason = \"spare flops of the status held data, on the clock gate of the other held bits and taken under the synchronized request\""
+}
+close $include
+
+puts "a1_eco: [dict size $eco_taken] spare cells, [dict size $eco_touched] nets to route"
 
 # ----------------------------------------------------------------------------
 # Edited layout

@@ -147,6 +147,7 @@ set clear_pending [status_gate OR2x2_ASAP7_75t_L $near_source clear_pending [lis
 # their scan chain
 set pending_flop [eco_take_spare SDFHx1_ASAP7_75t_L $near_counts *_flop_clk]
 set pending_n    [eco_net_of $pending_flop QN]
+eco_holds $pending_flop u_control.u_status_source.words_pending
 eco_touch $pending_n
 
 # D = (pending & ~clear) | (evt_coded & any difference)
@@ -156,6 +157,7 @@ eco_connect $pending_flop D $pending_next
 
 set held_flop [eco_take_spare SDFHx1_ASAP7_75t_L $near_source *_flop_clk]
 set held_n    [eco_net_of $held_flop QN]
+eco_holds $held_flop u_control.u_status_source.held_words_error
 eco_touch $held_n
 eco_connect $held_flop CLK $held_clock
 set pending   [status_gate INVx2_ASAP7_75t_L $near_source pending [list A $pending_n]]
@@ -174,6 +176,7 @@ set keep_n      [status_gate OR2x2_ASAP7_75t_L   $near_port keep_n      [list A 
 # D = (error & ~clear & ready) | (held & take)
 set error_flop [eco_take_spare SDFHx1_ASAP7_75t_L $near_port *_flop_reg_clk]
 set error_n    [eco_net_of $error_flop QN]
+eco_holds $error_flop u_control.u_reg_file.words_error
 eco_touch $error_n
 set error_next [status_gate OAI22x1_ASAP7_75t_L $near_port error_next \
   [list A1 $error_n A2 $keep_n B1 $held_n B2 $take_n]]

@@ -6,6 +6,7 @@ set eco_block    [ord::get_db_block]
 set eco_dbu      [$eco_block getDbUnitsPerMicron]
 set eco_touched  [dict create]
 set eco_taken    [dict create]
+set eco_holds    [dict create]
 set eco_change   none
 
 # ----------------------------------------------------------------------------
@@ -251,6 +252,12 @@ proc eco_take_spare {master point {pattern spare_*}} {
     }
   }
   return $best
+}
+
+# The RTL register that a taken spare flop holds, with Q at the RTL value.
+# The proof and the sign-off crossings take the flop by this name.
+proc eco_holds {inst register} {
+  dict set ::eco_holds [$inst getName] $register
 }
 
 # ----------------------------------------------------------------------------

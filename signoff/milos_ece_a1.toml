@@ -2,8 +2,10 @@
 # milos_ece_a1.toml  Sign-off configuration of stepping A1
 # ============================================================================
 
-include = "signoff/milos_ece.limits.toml"
-design  = "build/a1/milos_ece_a1.json"
+# The ECO writes the spare counts and the spare flop of the held status data
+# into its own include
+include  = ["signoff/milos_ece.limits.toml", "$a1_layout/reports/a1_signoff.toml"]
+design   = "build/a1/milos_ece_a1.json"
 patience = 3
 
 # The routed A0 database that the ECO starts from, and the A1 layout
@@ -49,19 +51,6 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 108
-
-# Spare gates of each change, as a1_spares.rpt lists them. No check measures
-# them, so they are recorded here against the bound of 30, which the ECO
-# script also enforces. Spare flops are not counted.
-[[goal]]
-figure = "spare_gates_limit"
-value = "14"
-max = 30
-
-[[goal]]
-figure = "spare_gates_word_count"
-value = "30"
-max = 30
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -119,8 +108,8 @@ reason = "configuration held data, loaded only while the handshake is idle and t
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.u_status_source.held_*", "spare_1_8_2_flop_clk"]
-reason = "status held data, loaded only while the handshake is idle and taken under the synchronized request. The spare flop holds the word count error bit, on the clock gate of the other held bits"
+from   = ["u_control.u_status_source.held_*"]
+reason = "status held data, loaded only while the handshake is idle and taken under the synchronized request"
 
 # ----------------------------------------------------------------------------
 # Mutants
