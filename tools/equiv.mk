@@ -18,9 +18,10 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S  := 1800
 EQUIV_RSS_GB  := 24
 
-EQUIV_JOB     := tools/equiv.yaml
-EQUIV_COPY    := python3 tools/equiv_netlist.py
-EQUIV_REF     := $(SYNTH) ref
+EQUIV_JOB        := tools/equiv.yaml
+EQUIV_COPY       := python3 tools/equiv_netlist.py
+EQUIV_COPY_FLAGS ?=
+EQUIV_REF        := $(SYNTH) ref
 
 # The scan outputs come from the chain ends after stitching but from tie
 # cells in the RTL, so they are taken off both designs
@@ -28,7 +29,8 @@ EQUIV_REMOVED := scan_out
 
 # The fault moves the first cell input on reg_req to reg_we, so reg_ack
 # follows reg_we in place of the request
-EQUIV_FAULT   := reg_req reg_we
+EQUIV_FAULT        ?= reg_req reg_we
+EQUIV_FAULT_OPTION ?= --move-input
 
 .PHONY: equiv equiv_bad equiv_rtl equiv_rtl_bad
 
@@ -95,7 +97,7 @@ equiv_run = cd "$$(readlink -f $(EQUIV_DIR))" || exit 1; \
 equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
 	test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis hints in $(EQUIV_HINTS)"; exit 1; }
 	$(EQUIV_COPY) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(EQUIV_TOP) \
-	  $(addprefix --remove-output ,$(EQUIV_REMOVED))
+	  $(addprefix --remove-output ,$(EQUIV_REMOVED)) $(EQUIV_COPY_FLAGS)
 	@$(call equiv_job,netlist)
 	@$(call equiv_run,netlist); \
 	if [ $$status -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" netlist.log; then \
@@ -108,7 +110,7 @@ equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
 equiv_bad: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
 	test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis hints in $(EQUIV_HINTS)"; exit 1; }
 	$(EQUIV_COPY) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/fault.v --top $(EQUIV_TOP) \
-	  $(addprefix --remove-output ,$(EQUIV_REMOVED)) --move-input $(EQUIV_FAULT)
+	  $(addprefix --remove-output ,$(EQUIV_REMOVED)) $(EQUIV_COPY_FLAGS) $(EQUIV_FAULT_OPTION) $(EQUIV_FAULT)
 	@$(call equiv_job,fault)
 	@$(call equiv_run,fault); \
 	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT (exit 1)" fault.log; then \
@@ -121,21 +123,38 @@ equiv_bad: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The A1 netlist of the ECO against the patched copy of the RTL, with the
-# same job and libraries as A0. The hints come from the synthesis that made
-# the A0 netlist under the ECO, because hints of a later synthesis left the
-# search with no answer. The ECO adds no register of synthesis, only spare
-# flops, which the hints do not name.
+# same job and libraries as A0 and the hints of the patched RTL's synthesis.
+# The spare flops of the ECO are renamed in the copy to the synthesis names
+# of the registers that they hold (a1_registers.rpt). Hints of the A0
+# synthesis, or spares under their own names, left the search with no
+# answer.
 A1_EQUIV_LAYOUT ?= build/a1_layout
 A1_EQUIV_COPY   ?= build/a1
-A1_EQUIV_HINTS  ?= $(EQUIV_HINTS)
+A1_EQUIV_HINTS  ?= build/a1_syn/hints
+A1_EQUIV_DIR    ?= build/equiv_a1
+A1_EQUIV_SPARES  = --spare-registers $(A1_EQUIV_LAYOUT)/reports/a1_registers.rpt \
+                   --ladder $(A1_EQUIV_HINTS)/ladder.txt
+A1_EQUIV_MAKE    = $(MAKE) --no-print-directory EQUIV_DIR=$(A1_EQUIV_DIR) EQUIV_HINTS=$(A1_EQUIV_HINTS) \
+                   EQUIV_NETLIST=$(A1_EQUIV_LAYOUT)/milos_ece_final.v EQUIV_COPY_FLAGS="$(A1_EQUIV_SPARES)" \
+                   EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(A1_EQUIV_COPY)/milos_ece_a1.json"))["files"]))')"
 
-.PHONY: equiv_a1
+# The fault joins bit 3 of the word count compare to bit 2, so that a count
+# off in bit 3 alone sets no error
+A1_EQUIV_FAULT  := a1_words_differs_3 B a1_words_differs_2
 
-equiv_a1:
+.PHONY: equiv_a1 equiv_a1_bad equiv_a1_inputs
+
+equiv_a1_inputs:
 	test -f $(A1_EQUIV_COPY)/milos_ece_a1.json || { echo "no patched copy in $(A1_EQUIV_COPY)"; exit 1; }
-	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv_a1 EQUIV_HINTS=$(A1_EQUIV_HINTS) \
-	  EQUIV_NETLIST=$(A1_EQUIV_LAYOUT)/milos_ece_final.v \
-	  EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(A1_EQUIV_COPY)/milos_ece_a1.json"))["files"]))')"
+	test -f $(A1_EQUIV_LAYOUT)/reports/a1_registers.rpt || { echo "no spare register report in $(A1_EQUIV_LAYOUT)"; exit 1; }
+
+equiv_a1: equiv_a1_inputs
+	$(A1_EQUIV_MAKE) equiv
+
+# The A1 job on a copy with a fault in the word count edit must end as
+# NOT-EQUIVALENT, so the renamed spares are not taken on trust
+equiv_a1_bad: equiv_a1_inputs
+	$(A1_EQUIV_MAKE) EQUIV_FAULT="$(A1_EQUIV_FAULT)" EQUIV_FAULT_OPTION=--move-pin equiv_bad
 
 # ----------------------------------------------------------------------------
 # Rewritten modules against the frozen RTL

@@ -22,7 +22,13 @@ parser.add_argument("copy")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-output", action="append", default=[], metavar="PORT")
 parser.add_argument("--move-input", nargs=2, metavar=("PORT", "OTHER"))
+parser.add_argument("--move-pin", nargs=3, metavar=("NET", "PIN", "OTHER"))
+parser.add_argument("--spare-registers", metavar="REPORT",
+                    help="spare flops of an ECO and the RTL registers that they hold, one a line")
+parser.add_argument("--ladder", metavar="LADDER", help="register ladder of the synthesis hints")
 arguments = parser.parse_args()
+if bool(arguments.spare_registers) != bool(arguments.ladder):
+    fail("--spare-registers and --ladder go together")
 
 with open(arguments.netlist) as source:
     text = source.read()
@@ -71,6 +77,49 @@ if arguments.move_input:
     instance = re.findall(r"^\s*\S+\s+(\S+)\s*\(", body[:match.start()], re.M)
     body = body[:match.start()] + f".{match.group(1)}({other})" + body[match.end():]
     print(f"moved pin {match.group(1)} of {instance[-1] if instance else '?'} from {port} to {other}")
+
+# The cell pin of the given name on one net is moved to another net, for a
+# fault inside an edit
+if arguments.move_pin:
+    net, pin, other = arguments.move_pin
+    for name in (net, other):
+        if not re.search(r"^\s*wire\s+" + re.escape(name) + r"\s*;", body, re.M):
+            fail(f"{name} is not a one-bit wire of {arguments.top}")
+    connection = re.compile(r"\." + re.escape(pin) + r"\(\s*" + re.escape(net) + r"\s*\)")
+    matches = connection.findall(body)
+    if len(matches) != 1:
+        fail(f"{len(matches)} pins {pin} on {net}, expected 1")
+    body = connection.sub(f".{pin}({other})", body)
+    print(f"moved pin {pin} from {net} to {other}")
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# A spare flop takes the instance name that synthesis gives the register it
+# holds. The checker pairs registers by name first and otherwise searches
+# for a relation, which it did not find for the spares within its budget.
+if arguments.spare_registers:
+    instances = {}
+    with open(arguments.ladder) as ladder:
+        for line in ladder:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 6 and fields[1] == "kept":
+                instances[fields[0]] = fields[2]
+    with open(arguments.spare_registers) as report:
+        rows = [line.split() for line in report if line.strip()]
+    for row in rows:
+        spare, register = row[0], row[1]
+        if register not in instances:
+            fail(f"{register} of {spare} is not a kept register in {arguments.ladder}")
+        name = "\\" + instances[register] + " "
+        if re.search(r"\s" + re.escape(name), body):
+            fail(f"{instances[register]} is already an instance of {arguments.top}")
+        instance = re.compile(r"^(\s*\S+\s+)" + re.escape(spare) + r"(\s*\()", re.M)
+        body, count = instance.subn(lambda match: match.group(1) + name + match.group(2), body)
+        if count != 1:
+            fail(f"{spare} has {count} instances, expected 1")
+        print(f"renamed {spare} to {instances[register]}")
 
 # ----------------------------------------------------------------------------
 # Copy
