@@ -167,7 +167,8 @@ a1_spare_map: $(A1_LAYOUT)/milos_ece_final.odb
 # seen; the target fails if either does
 signoff_a1: a1_bench a1_synth a1_handoff a1_compare a1_compare_bad a1_spare_map
 	status=0; \
-	$(MAKE) --no-print-directory equiv_a1 A1_EQUIV_LAYOUT=$(A1_LAYOUT) A1_EQUIV_COPY=$(A1_DIR) || status=1; \
+	$(MAKE) --no-print-directory equiv_a1 A1_EQUIV_LAYOUT=$(A1_LAYOUT) A1_EQUIV_COPY=$(A1_DIR) \
+	  A1_EQUIV_HINTS=$(A1_SYN_DIR)/hints || status=1; \
 	signoff run signoff/milos_ece_a1.toml -j 4 -D a0_dir=$(A0_DIR) -D a1_layout=$(A1_LAYOUT) \
 	  --out build/signoff/milos_ece_a1 || status=1; \
 	exit $$status
