@@ -138,9 +138,12 @@ A1_EQUIV_MAKE    = $(MAKE) --no-print-directory EQUIV_DIR=$(A1_EQUIV_DIR) EQUIV_
                    EQUIV_NETLIST=$(A1_EQUIV_LAYOUT)/milos_ece_final.v EQUIV_COPY_FLAGS="$(A1_EQUIV_SPARES)" \
                    EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(A1_EQUIV_COPY)/milos_ece_a1.json"))["files"]))')"
 
-# The fault joins bit 3 of the word count compare to bit 2, so that a count
-# off in bit 3 alone sets no error
-A1_EQUIV_FAULT  := a1_words_differs_3 B a1_words_differs_2
+# The fault moves the other read sources of read data bit 2 at the edit's
+# OAI21 to the edit's STATUS data select, so that reads of other registers
+# return a wrong bit 2. A fault in the word count compare (pin B of the bit 2
+# and 3 gate moved to bit 2) ended with no answer after 1,661 s, because its
+# difference needs a whole coded block to reach a port.
+A1_EQUIV_FAULT  := a1_words_others B a1_words_data_select
 
 .PHONY: equiv_a1 equiv_a1_bad equiv_a1_inputs
 

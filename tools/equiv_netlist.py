@@ -22,7 +22,7 @@ parser.add_argument("copy")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-output", action="append", default=[], metavar="PORT")
 parser.add_argument("--move-input", nargs=2, metavar=("PORT", "OTHER"))
-parser.add_argument("--move-pin", nargs=3, metavar=("NET", "PIN", "OTHER"))
+parser.add_argument("--move-pin", nargs=3, metavar=("OUTPUT", "PIN", "OTHER"))
 parser.add_argument("--spare-registers", metavar="REPORT",
                     help="spare flops of an ECO and the RTL registers that they hold, one a line")
 parser.add_argument("--ladder", metavar="LADDER", help="register ladder of the synthesis hints")
@@ -78,19 +78,23 @@ if arguments.move_input:
     body = body[:match.start()] + f".{match.group(1)}({other})" + body[match.end():]
     print(f"moved pin {match.group(1)} of {instance[-1] if instance else '?'} from {port} to {other}")
 
-# The cell pin of the given name on one net is moved to another net, for a
-# fault inside an edit
+# An input pin of the gate that drives a net at Y is moved to another net,
+# for a fault inside an edit
 if arguments.move_pin:
-    net, pin, other = arguments.move_pin
-    for name in (net, other):
-        if not re.search(r"^\s*wire\s+" + re.escape(name) + r"\s*;", body, re.M):
-            fail(f"{name} is not a one-bit wire of {arguments.top}")
-    connection = re.compile(r"\." + re.escape(pin) + r"\(\s*" + re.escape(net) + r"\s*\)")
-    matches = connection.findall(body)
-    if len(matches) != 1:
-        fail(f"{len(matches)} pins {pin} on {net}, expected 1")
-    body = connection.sub(f".{pin}({other})", body)
-    print(f"moved pin {pin} from {net} to {other}")
+    output, pin, other = arguments.move_pin
+    if not re.search(r"^\s*wire\s+" + re.escape(other) + r"\s*;", body, re.M):
+        fail(f"{other} is not a one-bit wire of {arguments.top}")
+    drives = [match.start() for match in re.finditer(r"\.Y\(\s*" + re.escape(output) + r"\s*\)", body)]
+    if len(drives) != 1:
+        fail(f"{len(drives)} gates drive {output} at Y, expected 1")
+    first = body.rfind(";", 0, drives[0]) + 1
+    last = body.find(";", drives[0])
+    gate = body[first:last]
+    gate, count = re.subn(r"\." + re.escape(pin) + r"\(\s*[^()]*?\s*\)", f".{pin}({other})", gate)
+    if count != 1:
+        fail(f"the gate that drives {output} has {count} pins {pin}, expected 1")
+    body = body[:first] + gate + body[last:]
+    print(f"moved pin {pin} of the gate that drives {output} to {other}")
 
 # ----------------------------------------------------------------------------
 # Spare flops
