@@ -125,9 +125,9 @@ equiv_bad: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST)
 # The A1 netlist of the ECO against the patched copy of the RTL, with the
 # same job and libraries as A0 and the hints of the patched RTL's synthesis.
 # The spare flops of the ECO are renamed in the copy to the synthesis names
-# of the registers that they hold (a1_registers.rpt). Hints of the A0
-# synthesis, or spares under their own names, left the search with no
-# answer.
+# of the registers that they hold (a1_registers.rpt). With the A0 hints the
+# search ended with no answer, and with the spares under their own names it
+# had not decided read data bit 2 after 480 s.
 A1_EQUIV_LAYOUT ?= build/a1_layout
 A1_EQUIV_COPY   ?= build/a1
 A1_EQUIV_HINTS  ?= build/a1_syn/hints
