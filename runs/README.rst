@@ -137,3 +137,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - not reached
      - superseded by run 11 once the builder and ingest rewrite was ready
      - none
+   * - 11
+     - GDS, sign-off groups
+     - routed
+     - +20.6 (sign-off, SS)
+     - 0
+     - +25.5 SS, +7.6 FF (sign-off)
+     - 0
+     - 0 router violations
+     - 5,486 hold cells, ECO added 98 cells, cell area 17,062 at placement
+     - signoff_run11.rst, hold_cells.rst
