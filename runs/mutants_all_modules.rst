@@ -57,6 +57,7 @@ readings below was proved. Survivors 5, 7, 27, 94 and 100 keep a clock gate
 open, which shows in power and not at the ports. 22 drops the clock gate hold
 after reset. 26 differs only for a slot that does not exist. 93 changes one
 stage and half of the refill that no reachable state shows. 92 adds an idle
-cycle in the stream reader, which the dense workloads of the new workload run
-may catch. 21 lets READY reach STATUS a few cycles early, within no stated
+cycle in the stream reader; the dense workloads of the new workload run did
+not catch it in the draw of run 11, which gave 27 of 30 and 17 of 20 with the
+same survivors as the second row. 21 lets READY reach STATUS a few cycles early, within no stated
 bound. The causes of 10 and 18 are not confirmed.

@@ -68,6 +68,14 @@ side in 54 minutes.
    PASS  power        4 of 4 items passed, 1802 s
    PASS  rtl          7 of 7 items passed, 2037 s
            note: not a full proof: 164 of 87403 compare points rest on 20000 random cycles
+   PASS  gatesim      24 of 24 items passed, 3767 s
+   PASS  drc          3 of 3 items passed, 4146 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 136191 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  macros       11 of 11 items passed, 956 s
+   PASS  routing      5 of 5 items passed, 1430 s
+   PASS  ir           2 of 2 items passed, 1646 s
+   PASS  mutants      2 of 2 items passed, 2058 s
 
 The main figures are below.
 
@@ -81,18 +89,24 @@ port registers from the mean     23.8 ps              30 ps
 clock-pin slew, TT               44.5 ps              60 ps
 clock skew at registers          48.5 ps              not a limit
 clock latency, SS                390.8 ps             not a limit
+static drop, VDD / VSS           2.29% / 2.66%        3%
+mutants, all / control           27 of 30, 17 of 20   26, 14
 cell area                        21,449 um2           none
 die area                         51,724.4 um2         51,700 to 51,750
 ================================ ==================== =====================
 
 The rtl group passes with the [[retimed]] entry removed
 (runs/register_pairing.rst). The CI run of the same commit built the same
-layout byte for byte and passed routing (2,291 s), macros and mutants (27 of
-30, 17 of 20) on it.
+layout byte for byte and passed the same groups there. The mutant survivors
+are 5, 7, 22, 92, 93 and 100, the same as in the earlier draw at seed 1; the
+dense workloads of the workload run did not catch 92.
 
-3 Not run on run 11
-===================
+3 Open
+======
 
-The groups of the last runs, started at the end of the session, are recorded
-in the closing lines of this file when they report. No single whole run has
-reached a verdict, so run 11 is not signed off.
+Every group of the command has passed on run 11, in four runs. No single
+whole run has reached a verdict line, and the record group runs only in a
+whole run, so run 11 is not signed off. runs/signoff.csv holds the figures
+that the --only runs recorded (--record). The next whole run should start
+alone on the machine, since its main process took 14.5 GB and the
+constraint audit takes about an hour once it starts.

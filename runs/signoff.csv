@@ -1,0 +1,36 @@
+name,figure,value
+milos_ece,bench_dense7_rd_block_cycles,128
+milos_ece,bench_dense7_wr_block_cycles,128
+milos_ece,bench_dense8_rd_block_cycles,128
+milos_ece,bench_dense8_wr_block_cycles,128
+milos_ece,bench_escapes_rd_block_cycles,128
+milos_ece,bench_escapes_wr_block_cycles,128
+milos_ece,bench_idle_end_ns,13643.5
+milos_ece,bench_idle_start_ns,11943.5
+milos_ece,bench_load_end_ns,10515.2
+milos_ece,bench_load_start_ns,7629.3
+milos_ece,bench_raw_rd_block_cycles,128
+milos_ece,bench_raw_run_rd_block_cycles,128
+milos_ece,bench_raw_run_wr_block_cycles,128
+milos_ece,bench_raw_wr_block_cycles,128
+milos_ece,bench_rd_block_cycles,128
+milos_ece,bench_typical_rd_block_cycles,128
+milos_ece,bench_typical_wr_block_cycles,128
+milos_ece,bench_wr_block_cycles,128
+milos_ece,bench_zero_runs_rd_block_cycles,128
+milos_ece,bench_zero_runs_wr_block_cycles,128
+milos_ece,bench_zeros_rd_block_cycles,128
+milos_ece,bench_zeros_wr_block_cycles,128
+milos_ece,cell_area_um2,21448.7
+milos_ece,core_area_um2,49739
+milos_ece,die_area_um2,51724.4
+milos_ece,excepted_endpoints,420
+milos_ece,exceptions,16
+milos_ece,hold_slack_ns,0.007631
+milos_ece,max_delays_ns,0.68
+milos_ece,period_ns,0.68
+milos_ece,power_mw,299.348
+milos_ece,setup_slack_ns,0.020585
+milos_ece,synth_cells,105147
+milos_ece,timed_endpoints,123388
+milos_ece,wire_length_um,1.41674e+06
