@@ -116,7 +116,8 @@ the register port unit bench from the project root. All passed.
 4 Sign-off groups
 =================
 
-The groups were run on the A1 layout of run 11 in three runs with ``-j 2``,
+The groups were run on the A1 layout of run 11 in three runs with ``-j 2``
+(the timing run a second time, after the first was ended to free memory),
 each with its own output folder (``build/signoff/a1_run11_first``,
 ``a1_run11_rtl`` and ``a1_run11_timing``). Their results are given below.
 
@@ -133,11 +134,11 @@ crossings   PASS     7 of 7, the spare flop of the include with 1 crossing
 equiv       PASS     6 of 6, against the synthesis of the patched RTL
 rtl         PASS     7 of 7, 142 of 87,422 compare points rest on 20,000
                      random cycles
-slack       not run  the run was ended before any group reported
-electrical  not run  as slack
-routing     not run  as slack
-parasitics  not run  as slack
-corners     not run  as slack
+slack       PASS     36 of 36, setup +20.6 ps at SS, hold +0.9 ps at FF
+electrical  PASS     13 of 13
+routing     PASS     5 of 5, no router violation
+parasitics  PASS     3 of 3
+corners     PASS     11 of 11
 =========== ======== ==========================================================
 
 5 Before and after
@@ -156,29 +157,24 @@ nets rerouted                   108          108
 layers below V1 that differ     0            0
 A1 bench runs passed            12 of 12     12 of 12
 proof of the A1 netlist         no answer    EQUIVALENT, 84 s
-sign-off groups that reported   8 of 12      8 of 13
+sign-off groups that reported   8 of 12      13 of 13
 =============================== ============ ============
 
 6 Open
 ======
 
-The run of slack, electrical, routing, parasitics and corners ended after
-about 20 minutes with no verdict and no out-of-memory record, while its
-timing runs and the detailed router's check of tile 17 were still at work.
-The routing group's first pass over tile 17 listed 121 markers (63 of them
-end-of-line keep-out, 66 on M3) on 47 nets, none of which the edit touches,
-and the tile was being checked again when the run ended. These markers are not
-judged here. None of the five groups has a result on the A1 layout of run 11, so the
-timing, electrical and routing sign-off of A1 is still open. They must run
-again with the command below once the machine is free.
-
-.. code-block:: text
-
-   signoff run signoff/milos_ece_a1.toml --only slack,electrical,routing,parasitics,corners -j 2 \
-     -D a0_dir=/var/cache/milos-final/flow -D a1_layout=build/a1_layout --out build/signoff/a1_run11_timing
+The five timing and routing groups were run again alone and passed. The
+routing group's first pass over tile 17 had listed markers on nets that the
+edit does not touch, which its later passes did not judge. Hold at FF is
++0.9 ps on A1 against +7.6 ps on A0. The worst path runs from
+spare_1_8_1_flop_clk into the scan input of spare_1_8_2_flop_clk, the spare
+flop that now holds the held word count error: the edit moved its clock onto
+the load-gated clock of the other held bits, away from its chain neighbour's
+leaf. It passes, but with no margin for a later edit there.
 
 The groups goals, coverage, mutants, gatesim, size, placement, macros,
 grid, antenna, power, ir, drc, lvs, clocks, sdc, constrained, exceptions,
-rebuilt, levels, faults and record were not run on A1. The register check
-(rtl) rests on random cycles for 142 compare points, as noted above. The
-A1 handoff views (``make a1_handoff``) were not rebuilt for run 11.
+rebuilt, levels, faults and record were not run on A1, so A1 has no whole
+sign-off run and is not signed off. The register check (rtl) rests on random
+cycles for 142 compare points. The A1 hand-off views (``make a1_handoff``)
+were not rebuilt for run 11.
