@@ -53,8 +53,15 @@ had taken the name of the RTL list of the netlist proof, so ``make equiv``
 could not read its sources. The fix (commit becd273) was checked by running
 the second phase's own checks and proof again in the same clone.
 
-3 Open
+3 Landing run
+=============
+
+The CI run of the landing of commit 8271af2, alone on the machine, passed in
+2,230 s (37 minutes). The 57 minutes above were measured beside a whole
+sign-off run.
+
+4 Open
 ======
 
-CI stays near an hour, bound by the routing check's serial tiles. The aim of
-30 minutes is not met.
+CI takes 37 minutes alone and about an hour beside a sign-off run, bound by
+the routing check's serial tiles. The aim of 30 minutes is not met.
