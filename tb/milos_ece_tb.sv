@@ -1010,7 +1010,7 @@ module milos_ece_tb;
   // Cycles per block from the first beat of the third block to that of the
   // last, which leaves out the pipeline fill and drain
   task automatic measure_rate(input string label, input int wr_from, input int wr_blocks,
-                              input int rd_from, input int rd_blocks);
+                              input int rd_from, input int rd_blocks, input bit judged = 1);
     real wr_cycles;
     real rd_cycles;
 
@@ -1023,6 +1023,9 @@ module milos_ece_tb;
       fail($sformatf("%s: %0d of %0d write and %0d of %0d read blocks measured", label,
                      fab_wr_source.first_cycles.size() - wr_from, wr_blocks,
                      fab_rd_sink.first_cycles.size() - rd_from, rd_blocks));
+    end
+    if (!judged) begin
+      return;
     end
     if (wr_cycles > RATE_LIMIT || rd_cycles > RATE_LIMIT) begin
       fail($sformatf("%s took %0.2f cycles a block to write and %0.2f to read, more than %0.1f",
@@ -1057,6 +1060,7 @@ module milos_ece_tb;
     ece_tb_block fab[$];
     ece_tb_block mem[$];
     ece_tb_block blocks[$];
+    ece_tb_block block;
     int          counts[$];
     int          value_bins[$];
     bit [7:0]    maximum;
@@ -1113,6 +1117,27 @@ module milos_ece_tb;
       blocks.push_back(ece_tb_maker::make_block(random, KIND_RANDOM, 8'h7F, $sformatf("raw block %0d", b)));
     end
     sustain("raw", blocks, 0);
+
+    // Raw blocks fall outside the rate condition, so the run of raw and typical
+    // blocks in turn is measured but neither judged nor taken into the worst figures.
+    load_case("typical", fab, mem, maximum);
+    set_tmax(maximum);
+    wr_from = fab_wr_source.first_cycles.size();
+    rd_from = fab_rd_sink.first_cycles.size();
+    for (int b = 0; b < RATE_BLOCKS / 2; b++) begin
+      block = ece_tb_maker::make_block(random, KIND_RANDOM, maximum,
+                                       $sformatf("alternating raw block %0d", b));
+      if (ece_tb_coder::encode(block, maximum).size() < BLOCK_BEATS) begin
+        fail($sformatf("%s is coded by the bench coder", block.name));
+      end
+      send_write(block);
+      block = copy_block(fab[b], {fab[b].name, " alternating"});
+      block.mode = EXPECT_EXACT;
+      block.stream = mem[b];
+      send_beats(fab_wr_source, block);
+    end
+    wait_drain(200 * RATE_BLOCKS + 2000, "alternating");
+    measure_rate("alternating", wr_from, RATE_BLOCKS, rd_from, RATE_BLOCKS, 0);
 
     // Zero heads and tails of the DR-2 vectors
     load_case("dr2_zero_runs", fab, mem, maximum);
