@@ -176,6 +176,12 @@ def workloads(seed=BENCH_SEED):
     blocks = [make_random_block(random) for _ in range(RATE_BLOCKS)]
     runs.append(Workload("raw", blocks, TMAX))
 
+    typical, _, tmax = case_blocks("typical")
+    blocks = []
+    for b in range(RATE_BLOCKS // 2):
+        blocks += [make_random_block(random), typical[b]]
+    runs.append(Workload("alternating", blocks, tmax))
+
     blocks, _, tmax = case_blocks("dr2_zero_runs")
     runs.append(Workload("zeros", blocks, tmax))
 
