@@ -716,8 +716,8 @@ once its table row is in view. Its other beats need the slot RAM, which is free
 once the reader has issued the last row of the previous block, and beats from
 index 69 on also need the one trailer register.
 
-On the six workloads of the testbench's workload run, the model gives the first
-fab_rd beat of all 106 read blocks in the same cycle as the RTL, counted from
+On the seven workloads of the testbench's workload run, the model gives the first
+fab_rd beat of all 118 read blocks in the same cycle as the RTL, counted from
 the last mc_rd beat of each run's first block. Its write path keeps the RTL's
 rate, but the last mc_wr beat of a block comes 19 cycles later than in the RTL
 (20 for some blocks of zeros and typical), so write latencies from the model are
@@ -739,30 +739,47 @@ BENCH_TESTS=workload``). The model runs the same blocks with the same traffic,
 in which each mc_wr block is looped back into mc_rd. Its last column queues the
 same read blocks on mc_rd all at once, which loads the read path fully.
 
-========= ======= ============= ============= ============= ============= =============
-Workload  Blocks  Write, model  Write, RTL    Read, model   Read, RTL     Read loaded,
-                                                                          model
-========= ======= ============= ============= ============= ============= =============
-dense7    12      128.00        128.00        128.00        128.00        128.00
-dense8    12      128.00        128.00        128.00        128.00        128.00
-escapes   12      128.00        128.00        128.00        128.00        128.00
-raw       12      128.00        128.00        128.00        128.00        128.00
-zeros     10      128.00        128.00        128.00        128.00        128.00
-typical   48      128.00        128.00        128.00        128.00        128.00
-========= ======= ============= ============= ============= ============= =============
+=========== ======= ============= ============= ============= ============= =============
+Workload    Blocks  Write, model  Write, RTL    Read, model   Read, RTL     Read loaded,
+                                                                            model
+=========== ======= ============= ============= ============= ============= =============
+dense7      12      128.00        128.00        128.00        128.00        128.00
+dense8      12      128.00        128.00        128.00        128.00        128.00
+escapes     12      128.00        128.00        128.00        128.00        128.00
+raw         12      128.00        128.00        128.00        128.00        128.00
+alternating 12      128.00        128.00        129.22        129.22        129.00
+zeros       10      128.00        128.00        128.00        128.00        128.00
+typical     48      128.00        128.00        128.00        128.00        128.00
+=========== ======= ============= ============= ============= ============= =============
 
-Every workload meets the rate condition and runs at 128.00 cycles a block in
-both directions, in the model and in the RTL. In the loaded model runs the
-decoder stalls only in the first steps of the first block, while its first rows
-are on their way.
+Every workload but alternating meets the rate condition and runs at 128.00
+cycles a block in both directions, in the model and in the RTL. In the loaded
+model runs the decoder stalls only in the first steps of the first block, while
+its first rows are on their way.
+
+The alternating workload sends six raw blocks in turn with the first six typical
+vectors. Raw blocks fall outside the rate condition, so its figures are printed
+(``alternating_wr_block_cycles`` and ``alternating_rd_block_cycles``) but not
+judged against the limit, and the worst-case figures ``wr_block_cycles`` and
+``rd_block_cycles`` leave it out. Each change between a raw and a coded block,
+in either direction, leaves one idle fab_rd cycle, so a block takes 129 cycles
+from the fourth block on. The decoder sees the end of a raw block one cycle
+after its last row and only then starts the next coded block. The parse
+follows the take flags of the decoder one step behind, so after a coded block
+it takes the sign-mantissa words of the last step one cycle after the decoder's
+last step. The first row of a raw block enters the lookup pipeline only in the
+cycle after that. The measured window also holds 131
+cycles from the third block to the fourth, which gives 129.22. The third block
+is raw and still leaves right behind its last mc_rd beat, so two cycles pass
+between its first row, which comes from the table register, and its second,
+which comes from the RAM. The model gives the same first fab_rd beats, and
+129.00 with the read path loaded.
 
 The model's own workloads add escape runs that break the condition. Of its
 1,439 coded lane patterns, 352 lose cycles, and each of them exceeds 8 bits a
 value in some lane over some 5 consecutive steps. Its worst read figure is
-134.38 cycles a block, for 1,023 escapes from step 0. Blocks that alternate
-between raw and coded read at 129.00 cycles a block in the model, because each
-change from a raw to a coded block costs two cycles. The testbench has no such
-workload, so this figure is not checked against the RTL.
+134.38 cycles a block, for 1,023 escapes from step 0. Its own blocks that
+alternate between raw and coded also read at 129.00 cycles a block.
 
 These figures come from simulation of the listed workloads and patterns. They
 show the condition on those blocks and are not a proof for every block.

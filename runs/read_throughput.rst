@@ -80,11 +80,59 @@ On the RTL before the fix the same run gave 129.78 (dense7), 138.44 (dense8)
 and 129.67 (escapes) for reads. The RTL figures are from make bench with
 BENCH_TESTS=workload at seed 1.
 
-4 Open
+4 Raw and coded blocks in turn
+==============================
+
+The cycle model read blocks that alternate between raw and coded at 129.00
+cycles a block, and no testbench run measured that pattern. The workload run
+now sends six raw blocks in turn with the first six typical vectors, in both
+directions with loopback, and the model's bench mode rebuilds the same blocks.
+Raw blocks fall outside the rate condition, so the run prints its figures
+without judging them, and the worst-case figures leave it out. The lines below
+are from make bench with BENCH_TESTS=workload at seed 1.
+
+.. code-block:: text
+
+   FIGURE alternating_wr_block_cycles 128.00
+   FIGURE alternating_rd_block_cycles 129.22
+   FIGURE wr_block_cycles 128.00
+   FIGURE rd_block_cycles 128.00
+   BENCH run workload checked 102 mc_wr blocks and 118 fab_rd blocks
+   BENCH PASS
+
+The RTL and the model give the same first fab_rd beats, counted from the last
+mc_rd beat of the first block, and so the same figures. The first three
+intervals between first beats are 131 cycles and every later one is 129. The
+bench measures from the third block to the twelfth, which gives
+(131 + 8 x 129)/9 = 129.22. The table below compares the figures.
+
+=========================== ============ ============ ============ ============
+Run                         Write, model Write, RTL   Read, model  Read, RTL
+=========================== ============ ============ ============ ============
+bench traffic, loopback     128.00       128.00       129.22       129.22
+read path loaded            n/a          n/a          129.00       not run
+model's own blocks, steady  128.00       not run      129.00       not run
+=========================== ============ ============ ============ ============
+
+The earlier explanation, two cycles at each change from a raw to a coded block,
+was wrong in its detail but gave the right rate. The fab_rd handshake and the
+states of the decoder and the parse, printed cycle by cycle from a copy of the
+bench that is not kept, show one idle fab_rd cycle after every block from the
+fourth on, after raw and after coded blocks alike. After a raw block, the
+decoder sees the end of the block one cycle after its last row load and starts
+the coded block in that cycle, so its first step comes one cycle late. After a
+coded block, the parse, which follows the decoder's take flags one step behind,
+takes the last step's sign-mantissa words in the cycle after the decoder's last
+step, and the raw block's first row can enter the lookup pipeline only once the
+parse has left the coded block. Until the read path has fallen behind the
+arrival of the blocks, a raw block leaves right behind its last mc_rd beat, and
+two cycles pass between its first row, which comes from the table register, and
+its second, which comes from the RAM. This makes the first three intervals
+longer. No RTL or model latency was changed.
+
+5 Open
 ======
 
-Blocks that alternate between raw and coded read at 129.00 cycles a block in
-the model, because each change from a raw to a coded block costs two cycles.
-No testbench run measures that pattern, so it is unchecked on the RTL. The
-model's last mc_wr beat comes 19 cycles after the RTL's, while the write rates
-agree; the emitter FIFO peak of the model is therefore an upper estimate.
+The model's last mc_wr beat comes 19 cycles after the RTL's, while the write
+rates agree. The emitter FIFO peak of the model is therefore an upper estimate.
+The alternating figures come from seed 1 and these twelve blocks only.
