@@ -686,6 +686,7 @@ package ece_tb_pkg;
     bit           first_taken;
     bit           last_taken;
     longint       first_cycles[$];
+    longint       offered_at;
     ece_tb_random random;
     int           block_gap_max;
     int           beat_gap_chance;
@@ -698,6 +699,7 @@ package ece_tb_pkg;
       random = new(seed);
       current = null;
       hold_at = -1;
+      offered_at = 0;
       event_block = null;
       index = 0;
       gap = 0;
@@ -766,6 +768,10 @@ package ece_tb_pkg;
         return;
       end
       valid = 1;
+      // Rising edge that first samples a first beat
+      if (index == 0) begin
+        offered_at = cycle + 1;
+      end
       data = current.beat[index];
       tlast = current.last[index];
     endfunction

@@ -18,6 +18,8 @@ module milos_ece_tb;
   localparam int  REG_RESET_MIN    = 8;
   localparam int  RESET_ACT_EDGES  = 3;
   localparam int  RELEASE_EDGES    = 2;
+  localparam int  WAKE_EDGES       = 2;
+  localparam int  ASLEEP_CYCLES    = 32;
   localparam int  ERROR_PRINTS     = 20;
   localparam real WINDOW_FROM_NS   = 1000.0;
   localparam int  WINDOW_CYCLES    = 3000;
@@ -129,6 +131,9 @@ module milos_ece_tb;
   bit           rd_closed;
   bit           keep_write_partial;
   bit           expect_silence;
+  bit           expect_asleep;
+  bit           wake_wr;
+  bit           wake_rd;
   bit           outputs_armed;
   bit           reg_armed;
 
@@ -276,6 +281,13 @@ module milos_ece_tb;
 
   function automatic void write_block_started(ece_tb_block block);
     wr_first_beats++;
+    if (wake_wr) begin
+      wake_wr = 0;
+      if (fab_wr_source.first_cycles[$] - fab_wr_source.offered_at != WAKE_EDGES) begin
+        fail($sformatf("fab_wr took the first beat of %s on an idle path %0d edges after offering it, not %0d",
+                       block.name, fab_wr_source.first_cycles[$] - fab_wr_source.offered_at, WAKE_EDGES));
+      end
+    end
     if (wr_closed) begin
       fail($sformatf("fab_wr accepted the first beat of %s while the write path is disabled", block.name));
     end
@@ -295,6 +307,13 @@ module milos_ece_tb;
 
   function automatic void read_block_started(ece_tb_block block);
     rd_first_beats++;
+    if (wake_rd) begin
+      wake_rd = 0;
+      if (mc_rd_source.first_cycles[$] - mc_rd_source.offered_at != WAKE_EDGES) begin
+        fail($sformatf("mc_rd took the first beat of %s on an idle path %0d edges after offering it, not %0d",
+                       block.name, mc_rd_source.first_cycles[$] - mc_rd_source.offered_at, WAKE_EDGES));
+      end
+    end
     if (rd_closed) begin
       fail($sformatf("mc_rd accepted the first beat of %s while the read path is disabled", block.name));
     end
@@ -506,6 +525,10 @@ module milos_ece_tb;
       end
       if (expect_silence && (mc_wr_tvalid !== 1'b0 || fab_rd_tvalid !== 1'b0)) begin
         fail("an output stream offers a beat although no block was sent");
+      end
+      if (expect_asleep && (fab_wr_tready !== 1'b0 || mc_rd_tready !== 1'b0)) begin
+        fail($sformatf("tready high on an idle direction with no beat offered (fab_wr %b, mc_rd %b)",
+                       fab_wr_tready, mc_rd_tready));
       end
       if (!core_resetting()) begin
         if (prev_mc_wr_valid && !prev_mc_wr_ready &&
@@ -827,6 +850,17 @@ module milos_ece_tb;
     end
   endtask
 
+  // An idle direction has its root clock gate closed, so tready stays low
+  // until tvalid has been registered, and the next first beat of each
+  // direction is then timed
+  task automatic check_asleep(input int cycles);
+    expect_asleep = 1;
+    wait_clk(cycles);
+    expect_asleep = 0;
+    wake_wr = 1;
+    wake_rd = 1;
+  endtask
+
   function automatic ece_tb_block copy_block(ece_tb_block block, string name);
     ece_tb_block item;
     item = new(name);
@@ -1069,6 +1103,7 @@ module milos_ece_tb;
 
     power_on(100, 16);
     configure(2'b11, 8'h7F);
+    check_asleep(ASLEEP_CYCLES);
     loopback = 1;
     worst_wr_cycles = 0.0;
     worst_rd_cycles = 0.0;
@@ -1148,7 +1183,9 @@ module milos_ece_tb;
     // Idle window for the power figure
     wait_clk(200);
     idle_start = $realtime;
+    expect_asleep = 1;
     wait_clk(2500);
+    expect_asleep = 0;
     idle_end = $realtime;
     $display("FIGURE load_start_ns %0.1f", load_start);
     $display("FIGURE load_end_ns %0.1f", load_end);
@@ -2385,6 +2422,9 @@ module milos_ece_tb;
     rd_closed = 1;
     keep_write_partial = 0;
     expect_silence = 0;
+    expect_asleep = 0;
+    wake_wr = 0;
+    wake_rd = 0;
     outputs_armed = 0;
     reg_armed = 0;
     wr_coded_count = 0;
