@@ -18,6 +18,8 @@ module milos_ece_tb;
   localparam int  REG_RESET_MIN    = 8;
   localparam int  RESET_ACT_EDGES  = 3;
   localparam int  RELEASE_EDGES    = 2;
+  localparam int  WAKE_EDGES       = 2;
+  localparam int  ASLEEP_CYCLES    = 32;
   localparam int  ERROR_PRINTS     = 20;
   localparam real WINDOW_FROM_NS   = 1000.0;
   localparam int  WINDOW_CYCLES    = 3000;
@@ -129,6 +131,9 @@ module milos_ece_tb;
   bit           rd_closed;
   bit           keep_write_partial;
   bit           expect_silence;
+  bit           expect_asleep;
+  bit           wake_wr;
+  bit           wake_rd;
   bit           outputs_armed;
   bit           reg_armed;
 
@@ -276,6 +281,13 @@ module milos_ece_tb;
 
   function automatic void write_block_started(ece_tb_block block);
     wr_first_beats++;
+    if (wake_wr) begin
+      wake_wr = 0;
+      if (fab_wr_source.first_cycles[$] - fab_wr_source.offered_at != WAKE_EDGES) begin
+        fail($sformatf("fab_wr took the first beat of %s on an idle path %0d edges after offering it, not %0d",
+                       block.name, fab_wr_source.first_cycles[$] - fab_wr_source.offered_at, WAKE_EDGES));
+      end
+    end
     if (wr_closed) begin
       fail($sformatf("fab_wr accepted the first beat of %s while the write path is disabled", block.name));
     end
@@ -295,6 +307,13 @@ module milos_ece_tb;
 
   function automatic void read_block_started(ece_tb_block block);
     rd_first_beats++;
+    if (wake_rd) begin
+      wake_rd = 0;
+      if (mc_rd_source.first_cycles[$] - mc_rd_source.offered_at != WAKE_EDGES) begin
+        fail($sformatf("mc_rd took the first beat of %s on an idle path %0d edges after offering it, not %0d",
+                       block.name, mc_rd_source.first_cycles[$] - mc_rd_source.offered_at, WAKE_EDGES));
+      end
+    end
     if (rd_closed) begin
       fail($sformatf("mc_rd accepted the first beat of %s while the read path is disabled", block.name));
     end
@@ -506,6 +525,10 @@ module milos_ece_tb;
       end
       if (expect_silence && (mc_wr_tvalid !== 1'b0 || fab_rd_tvalid !== 1'b0)) begin
         fail("an output stream offers a beat although no block was sent");
+      end
+      if (expect_asleep && (fab_wr_tready !== 1'b0 || mc_rd_tready !== 1'b0)) begin
+        fail($sformatf("tready high on an idle direction with no beat offered (fab_wr %b, mc_rd %b)",
+                       fab_wr_tready, mc_rd_tready));
       end
       if (!core_resetting()) begin
         if (prev_mc_wr_valid && !prev_mc_wr_ready &&
@@ -827,6 +850,17 @@ module milos_ece_tb;
     end
   endtask
 
+  // An idle direction has its root clock gate closed, so tready stays low
+  // until tvalid has been registered, and the next first beat of each
+  // direction is then timed
+  task automatic check_asleep(input int cycles);
+    expect_asleep = 1;
+    wait_clk(cycles);
+    expect_asleep = 0;
+    wake_wr = 1;
+    wake_rd = 1;
+  endtask
+
   function automatic ece_tb_block copy_block(ece_tb_block block, string name);
     ece_tb_block item;
     item = new(name);
@@ -1010,7 +1044,7 @@ module milos_ece_tb;
   // Cycles per block from the first beat of the third block to that of the
   // last, which leaves out the pipeline fill and drain
   task automatic measure_rate(input string label, input int wr_from, input int wr_blocks,
-                              input int rd_from, input int rd_blocks);
+                              input int rd_from, input int rd_blocks, input bit judged = 1);
     real wr_cycles;
     real rd_cycles;
 
@@ -1023,6 +1057,9 @@ module milos_ece_tb;
       fail($sformatf("%s: %0d of %0d write and %0d of %0d read blocks measured", label,
                      fab_wr_source.first_cycles.size() - wr_from, wr_blocks,
                      fab_rd_sink.first_cycles.size() - rd_from, rd_blocks));
+    end
+    if (!judged) begin
+      return;
     end
     if (wr_cycles > RATE_LIMIT || rd_cycles > RATE_LIMIT) begin
       fail($sformatf("%s took %0.2f cycles a block to write and %0.2f to read, more than %0.1f",
@@ -1057,6 +1094,7 @@ module milos_ece_tb;
     ece_tb_block fab[$];
     ece_tb_block mem[$];
     ece_tb_block blocks[$];
+    ece_tb_block block;
     int          counts[$];
     int          value_bins[$];
     bit [7:0]    maximum;
@@ -1069,6 +1107,7 @@ module milos_ece_tb;
 
     power_on(100, 16);
     configure(2'b11, 8'h7F);
+    check_asleep(ASLEEP_CYCLES);
     loopback = 1;
     worst_wr_cycles = 0.0;
     worst_rd_cycles = 0.0;
@@ -1114,6 +1153,27 @@ module milos_ece_tb;
     end
     sustain("raw", blocks, 0);
 
+    // Raw blocks fall outside the rate condition, so the run of raw and typical
+    // blocks in turn is measured but neither judged nor taken into the worst figures.
+    load_case("typical", fab, mem, maximum);
+    set_tmax(maximum);
+    wr_from = fab_wr_source.first_cycles.size();
+    rd_from = fab_rd_sink.first_cycles.size();
+    for (int b = 0; b < RATE_BLOCKS / 2; b++) begin
+      block = ece_tb_maker::make_block(random, KIND_RANDOM, maximum,
+                                       $sformatf("alternating raw block %0d", b));
+      if (ece_tb_coder::encode(block, maximum).size() < BLOCK_BEATS) begin
+        fail($sformatf("%s is coded by the bench coder", block.name));
+      end
+      send_write(block);
+      block = copy_block(fab[b], {fab[b].name, " alternating"});
+      block.mode = EXPECT_EXACT;
+      block.stream = mem[b];
+      send_beats(fab_wr_source, block);
+    end
+    wait_drain(200 * RATE_BLOCKS + 2000, "alternating");
+    measure_rate("alternating", wr_from, RATE_BLOCKS, rd_from, RATE_BLOCKS, 0);
+
     // Zero heads and tails of the DR-2 vectors
     load_case("dr2_zero_runs", fab, mem, maximum);
     set_tmax(maximum);
@@ -1148,7 +1208,9 @@ module milos_ece_tb;
     // Idle window for the power figure
     wait_clk(200);
     idle_start = $realtime;
+    expect_asleep = 1;
     wait_clk(2500);
+    expect_asleep = 0;
     idle_end = $realtime;
     $display("FIGURE load_start_ns %0.1f", load_start);
     $display("FIGURE load_end_ns %0.1f", load_end);
@@ -2385,6 +2447,9 @@ module milos_ece_tb;
     rd_closed = 1;
     keep_write_partial = 0;
     expect_silence = 0;
+    expect_asleep = 0;
+    wake_wr = 0;
+    wake_rd = 0;
     outputs_armed = 0;
     reg_armed = 0;
     wr_coded_count = 0;
