@@ -112,30 +112,6 @@ from   = ["u_control.u_status_source.held_*"]
 reason = "status held data, loaded only while the handshake is idle and taken under the synchronized request"
 
 # ----------------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------------
-
-[[mutants.keep]]
-module = "ece_rd_ingest"
-reason = "Verilator 5.046 reads the negative-start part-selects that Yosys writes for the indexed slot writes here as unshifted"
-
-[[mutants.keep]]
-module = "ece_wr_builder"
-reason = "Verilator 5.046 reads the negative-start part-selects that Yosys writes for the indexed length writes here as unshifted"
-
-# ----------------------------------------------------------------------------
-# Registers that the register check cannot pair
-# ----------------------------------------------------------------------------
-
-# The register-by-register check against the RTL finds the next states of
-# these registers different, while the equivalence checker proves the final
-# netlist equal to the RTL (make equiv) and the sign-off equivalence check
-# with the synthesized netlist passes.
-[[retimed]]
-registers = ["u_wr.u_emitter.*", "u_wr.u_fifo.*"]
-reason    = "4,124 next states of the emitter's placement flags and FIFO words differ in the register check against the RTL, while a full equivalence proof of the final netlist against the RTL passes"
-
-# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
