@@ -147,3 +147,23 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router violations
      - 5,486 hold cells, ECO added 98 cells, cell area 17,062 at placement
      - signoff_run11.rst, hold_cells.rst
+   * - 12
+     - whole sign-off run, SIGNOFF PASS (commit 8271af2)
+     - signoff run, -j 8 --record
+     - +20.6 (sign-off, SS)
+     - 0
+     - +25.5 SS, +7.6 FF (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - layout of run 11, cell area 21,449 at sign-off
+     - signoff_run12.rst
+   * - 12b
+     - testbench, power and drop groups again (testbench additions)
+     - signoff run --only design,bench,coverage,mutants,gatesim and --only power,ir, --record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - layout of run 11
+     - signoff_run12.rst
