@@ -167,3 +167,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - not run
      - layout of run 11
      - signoff_run12.rst
+   * - 13
+     - A1 ECO, whole sign-off run, SIGNOFF PASS (commit 89dfb76)
+     - signoff run signoff/milos_ece_a1.toml, -j 8 --record
+     - +20.6 (sign-off, SS)
+     - 0
+     - +12.0 SS, +0.9 FF (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - A1 of run 11, no cell added, removed, moved or resized, 108 nets rerouted
+     - a1_eco.rst

@@ -116,30 +116,78 @@ the register port unit bench from the project root. All passed.
 4 Sign-off groups
 =================
 
-The groups were run on the A1 layout of run 11 in three runs with ``-j 2``
-(the timing run a second time, after the first was ended to free memory),
-each with its own output folder (``build/signoff/a1_run11_first``,
-``a1_run11_rtl`` and ``a1_run11_timing``). Their results are given below.
+The groups were first run on the A1 layout of run 11 in three runs with
+``-j 2`` (lock, design, bench, frozen, structure, crossings, equiv, rtl,
+slack, electrical, routing, parasitics and corners, all passing). A whole
+run followed (run 13), alone but for the testbench groups of A0, with eight
+jobs and --record, at commit 89dfb76. That commit also removed from the A1
+configuration the two [[mutants.keep]] entries and the [[retimed]] entry,
+which A0's configuration had dropped once the builder, the ingest and the
+emitter were rewritten after the freeze. A first whole run with those stale
+entries was stopped after 40 minutes for that reason, and an earlier one
+was ended by the out-of-memory killer beside the whole A0 run.
 
-=========== ======== ==========================================================
-Group       Verdict  Remark
-=========== ======== ==========================================================
-lock        PASS     1 of 1
-design      PASS     14 of 14
-bench       PASS     16 of 16
-frozen      PASS     4 of 4, no cell added, removed, moved or resized, 108
-                     nets rerouted
-structure   PASS     7 of 7
-crossings   PASS     7 of 7, the spare flop of the include with 1 crossing
-equiv       PASS     6 of 6, against the synthesis of the patched RTL
-rtl         PASS     7 of 7, 142 of 87,422 compare points rest on 20,000
-                     random cycles
-slack       PASS     36 of 36, setup +20.6 ps at SS, hold +0.9 ps at FF
-electrical  PASS     13 of 13
-routing     PASS     5 of 5, no router violation
-parasitics  PASS     3 of 3
-corners     PASS     11 of 11
-=========== ======== ==========================================================
+.. code-block:: text
+
+   signoff run signoff/milos_ece_a1.toml -j 8 --record -D a0_dir=build/flow -D a1_layout=build/a1_layout
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  bench        16 of 16 items passed, 127 s
+   PASS  grid         7 of 7 items passed, 231 s
+   PASS  design       14 of 14 items passed, 289 s
+   PASS  crossings    7 of 7 items passed, 319 s
+   PASS  coverage     3 of 3 items passed, 482 s
+   PASS  equiv        6 of 6 items passed, 566 s
+   PASS  frozen       4 of 4 items passed, 590 s
+   PASS  lvs          7 of 7 items passed, 1436 s
+   PASS  placement    4 of 4 items passed, 1470 s
+   PASS  macros       11 of 11 items passed, 1579 s
+   PASS  parasitics   3 of 3 items passed, 1607 s
+   PASS  electrical   13 of 13 items passed, 1607 s
+   PASS  slack        36 of 36 items passed, 1615 s
+   PASS  corners      11 of 11 items passed, 1615 s
+   PASS  rtl          7 of 7 items passed, 1837 s
+   PASS  gatesim      24 of 24 items passed, 2115 s
+   PASS  mutants      2 of 2 items passed, 2158 s
+   PASS  drc          3 of 3 items passed, 2295 s
+   PASS  power        4 of 4 items passed, 2511 s
+   PASS  ir           2 of 2 items passed, 2717 s
+   PASS  exceptions   3 of 3 items passed, 4382 s
+   PASS  constrained  19 of 19 items passed, 4382 s
+   PASS  clocks       16 of 16 items passed, 4382 s
+   PASS  sdc          23 of 23 items passed, 4383 s
+   PASS  routing      5 of 5 items passed, 4675 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   record       39 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS milos_ece_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its main figures are these.
+
+================================ ==================== =====================
+Figure                           A1, run 13           Limit
+================================ ==================== =====================
+setup, func, SS                  +20.6 ps             0
+hold, func, FF / SS              +0.9 ps / +12.0 ps   0
+setup, shift, SS                 +506.0 ps            0
+port registers from the mean     23.8 ps (clk, SS)    34 ps
+clock-pin slew, TT               44.5 ps              60 ps
+static drop, VDD / VSS           2.29% / 2.65%        3%
+mutants, all / control           29 of 30, 18 of 20   26, 14
+coverage, lines / branches       99.63% / 99.37%      90%
+router and deck violations       0 / 0                0
+cells added, removed, moved,     0, 0, 0, 0           0
+resized
+nets rerouted                    108                  108
+spare gates, limit / word count  14 / 30              30 each
+write and read cycles a block    128.00 / 128.00      128
+================================ ==================== =====================
+
+The survivors are 22, 92 and 93, the same three as in A0's draw. The A1
+views were written again for run 11 by ``make a1_handoff``, and the proof
+of the A1 netlist (``make equiv_a1``) gave EQUIVALENT in 84 s before the whole
+run. The layer compare found 0 of 19 layers below V1 different, and 14
+of 19 on the copy with one cell moved by a site.
 
 5 Before and after
 ==================
@@ -157,24 +205,15 @@ nets rerouted                   108          108
 layers below V1 that differ     0            0
 A1 bench runs passed            12 of 12     12 of 12
 proof of the A1 netlist         no answer    EQUIVALENT, 84 s
-sign-off groups that reported   8 of 12      13 of 13
+sign-off groups that reported   8 of 12      every group, SIGNOFF PASS
 =============================== ============ ============
 
 6 Open
 ======
 
-The five timing and routing groups were run again alone and passed. The
-routing group's first pass over tile 17 had listed markers on nets that the
-edit does not touch, which its later passes did not judge. Hold at FF is
-+0.9 ps on A1 against +7.6 ps on A0. The worst path runs from
+Hold at FF is +0.9 ps on A1 against +7.6 ps on A0. The worst path runs from
 spare_1_8_1_flop_clk into the scan input of spare_1_8_2_flop_clk, the spare
 flop that now holds the held word count error: the edit moved its clock onto
 the load-gated clock of the other held bits, away from its chain neighbour's
-leaf. It passes, but with no margin for a later edit there.
-
-The groups goals, coverage, mutants, gatesim, size, placement, macros,
-grid, antenna, power, ir, drc, lvs, clocks, sdc, constrained, exceptions,
-rebuilt, levels, faults and record were not run on A1, so A1 has no whole
-sign-off run and is not signed off. The register check (rtl) rests on random
-cycles for 142 compare points. The A1 hand-off views (``make a1_handoff``)
-were not rebuilt for run 11.
+leaf. It passes, but with no margin for a later edit there. The register
+check (rtl) rests on random cycles for 143 compare points.

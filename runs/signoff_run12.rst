@@ -104,5 +104,63 @@ again on that commit and are recorded in section 4.
 4 Testbench groups on the later commit
 ======================================
 
-The groups that run the testbench were run again with --record on the
-commit that holds the two additions (see the run table for its figures).
+The groups that run the testbench were run again with --record on commit
+0313ac1, which holds the two additions, and so were power and ir, because
+the power group takes its activity from the whole workload run. Both runs
+passed. The new checks catch mutants 5, 7 and 100, which left a root clock
+gate open on an idle direction.
+
+.. code-block:: text
+
+   signoff run signoff/milos_ece.toml --only design,bench,coverage,mutants,gatesim -j 4 --record
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  bench        16 of 16 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  gatesim      24 of 24 items passed, 1856 s
+   PASS  mutants      2 of 2 items passed, 2004 s
+
+   signoff run signoff/milos_ece.toml --only power,ir -j 4 --record
+   PASS  power        4 of 4 items passed, 1157 s
+   PASS  ir           2 of 2 items passed, 1498 s
+
+The figures that changed are listed below.
+
+================================ ==================== =====================
+Figure                           Run 12               Commit 0313ac1
+================================ ==================== =====================
+mutants, all / control           27 of 30, 17 of 20   29 of 30, 18 of 20
+coverage, lines / branches       99.62% / 99.37%      99.62% / 99.37%
+alternating blocks, write / read not measured         128.00 / 129.22
+workload power, SS               299.3 mW             299.2 mW
+static drop, VDD / VSS           2.29% / 2.66%        2.29% / 2.66%
+================================ ==================== =====================
+
+The survivors left are 22 (the gate hold count after a core reset), 92 (a
+reader flag set a cycle late after a raw block) and 93 (the builder's wait
+on a stale encoder stage), none of which changes what a port shows. The
+testbench notes (Milos-ECE testbench, section 6) give the reasons. A second
+draw (--seed 2) on the same commit caught 26 of 30 and 20 of 20.
+
+The own checks of make signoff (make -j 4 own_checks equiv
+fourstate_netlist fourstate_netlist_bad) were run on the same commit and
+the same layout, and every one passed, each with its faulty input failing.
+
+================================ ==================== =====================
+Own check                        Figure               Limit
+================================ ==================== =====================
+idle power, SS, extracted        7.69% of full load   15%
+SLVT share                       15.85% of instances  25%
+spare cells                      2.58%, 88 of 88      2%, every square
+                                 squares
+utilization, placed              62.5%                62%
+outline, height over width       1.501                1.50
+scan shift                       17 chains pass       every chain
+four-state reset, RTL / netlist  3 seeds each pass    no unknown output
+equivalence, final netlist       EQUIVALENT           proved
+================================ ==================== =====================
+
+5 Release run
+=============
+
+A whole run with the release bars (--release) on the final commit was
+started after these, and its verdict is given in the run table.
