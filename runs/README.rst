@@ -177,3 +177,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router, 0 deck
      - A1 of run 11, no cell added, removed, moved or resized, 108 nets rerouted
      - a1_eco.rst
+   * - 14
+     - whole A0 sign-off run with the release bars, SIGNOFF PASS (commit 8e9c131)
+     - signoff run, -j 8 --release
+     - +20.6 (sign-off, SS)
+     - 0
+     - +25.5 SS, +7.6 FF (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - layout of run 11, record compared 39 of 39
+     - signoff_run12.rst
