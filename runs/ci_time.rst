@@ -57,11 +57,14 @@ the second phase's own checks and proof again in the same clone.
 =============
 
 The CI run of the landing of commit 8271af2, alone on the machine, passed in
-2,230 s (37 minutes). The 57 minutes above were measured beside a whole
-sign-off run.
+2,230 s (37 minutes). A run of .ci/run on a clean clone of commit 61f6ba7
+with an empty HOME, alone on the machine, passed in 32 minutes (31:59 wall
+clock), and built the same final DEF and netlist, byte for byte, as the
+build of runs 12 to 14. Its routing check took 1,408 s and its mutant check
+328 s. The 57 minutes above were measured beside a whole sign-off run.
 
 4 Open
 ======
 
-CI takes 37 minutes alone and about an hour beside a sign-off run, bound by
-the routing check's serial tiles. The aim of 30 minutes is not met.
+CI takes 32 to 37 minutes alone and about an hour beside a sign-off run,
+bound by the routing check's serial tiles. The aim of 30 minutes is not met.
