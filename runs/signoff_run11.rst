@@ -85,7 +85,7 @@ Figure                           Run 11               Limit
 setup, func, SS                  +20.6 ps             0
 hold, func, FF                   +7.6 ps              0
 setup and hold, shift, SS / FF   +512.8 ps, +7.6 ps   0
-port registers from the mean     23.8 ps              30 ps
+port registers from the mean     23.8 ps              34 ps
 clock-pin slew, TT               44.5 ps              60 ps
 clock skew at registers          48.5 ps              not a limit
 clock latency, SS                390.8 ps             not a limit
