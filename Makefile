@@ -117,7 +117,8 @@ ci:
 
 # From a clean checkout: synthesis, layout to GDS, the views for integration,
 # the own checks, the four-state reset run of the final netlist and the whole
-# sign-off run in both modes. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# sign-off run of both steppings. SIGNOFF_FLAGS=--record renews their rows of
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: synth routed handoff

@@ -169,7 +169,7 @@ signoff_a1: a1_bench a1_synth a1_handoff a1_compare a1_compare_bad a1_spare_map
 	status=0; \
 	$(MAKE) --no-print-directory equiv_a1 A1_EQUIV_LAYOUT=$(A1_LAYOUT) A1_EQUIV_COPY=$(A1_DIR) \
 	  A1_EQUIV_HINTS=$(A1_SYN_DIR)/hints || status=1; \
-	signoff run signoff/milos_ece_a1.toml -j 4 -D a0_dir=$(A0_DIR) -D a1_layout=$(A1_LAYOUT) \
+	signoff run signoff/milos_ece_a1.toml -j 8 $(SIGNOFF_FLAGS) -D a0_dir=$(A0_DIR) -D a1_layout=$(A1_LAYOUT) \
 	  --out build/signoff/milos_ece_a1 || status=1; \
 	exit $$status
 
