@@ -116,7 +116,18 @@ Each Liberty model is written from the routed block at one corner, with the
 block's own parasitics, propagated clocks and the func constraints less the
 driving cells of the environment, because those belong to the top. The slow
 corner is SS at 0.63 V and 100 C, and the fast corner is FF at 0.77 V and
-0 C.
+0 C. Each model is written in a session that has only its own corner's
+libraries loaded, so the fast model carries the fast clock-to-output. On A0's
+views the first entry of the mc_wr_tvalid rise table reads 321.9 ps in the
+fast model and 555.5 ps in the slow one.
+
+Paths inside the block do not appear in the models. The worst hold slack inside
+the block at FF is +7.6 ps on A0 (run 12) and +0.9 ps on A1 (run 13), the
+latter at the scan input of the spare flop that A1 moves onto the load-gated
+clock of the status crossing's held data, away from its chain neighbour's leaf.
+A top that times the block flat, with its own parasitics and derates, can read
+hold inside the block a few picoseconds worse than the block's own run, and
+must check it there.
 
 The parasitics come from the platform's extraction rules, which have one set
 of values. The SPEF of both corners is therefore the same extraction.
