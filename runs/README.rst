@@ -187,3 +187,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router, 0 deck
      - layout of run 11, record compared 39 of 39
      - signoff_run12.rst
+   * - 15
+     - whole A1 sign-off run with the release bars, SIGNOFF PASS (commit 4f4bd77)
+     - signoff run signoff/milos_ece_a1.toml, -j 8 --release
+     - +20.6 (sign-off, SS)
+     - 0
+     - +12.0 SS, +0.9 FF (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - A1 of run 13, record compared 41 of 41
+     - a1_eco.rst

@@ -208,7 +208,37 @@ proof of the A1 netlist         no answer    EQUIVALENT, 84 s
 sign-off groups that reported   8 of 12      every group, SIGNOFF PASS
 =============================== ============ ============
 
-6 Open
+6 Release run
+=============
+
+Run 15 is a whole run of A1 with the release bars (--release, nothing may be
+open), alone on the machine, on commit 4f4bd77. That commit differs from
+8e9c131, the commit of A0's release run 14, in documents only. It was started
+without --record, so the record group compared its figures with the A1 rows
+that run 13 wrote into runs/signoff.csv. Every group passed in 82 minutes.
+
+.. code-block:: text
+
+   signoff run signoff/milos_ece_a1.toml -j 8 --release -D a0_dir=build/flow -D a1_layout=build/a1_layout --out build/signoff/release_a1
+   PASS  frozen       4 of 4 items passed, 502 s
+   PASS  mutants      2 of 2 items passed, 1315 s
+   PASS  slack        36 of 36 items passed, 1594 s
+   PASS  ir           2 of 2 items passed, 1990 s
+   PASS  gatesim      24 of 24 items passed, 2066 s
+   PASS  clocks       16 of 16 items passed, 4594 s
+   PASS  sdc          23 of 23 items passed, 4595 s
+   PASS  routing      5 of 5 items passed, 4943 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       41 of 41 items passed, 0 s
+   SIGNOFF PASS milos_ece_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The excerpt keeps ten of the 30 groups that passed. Its figures equal those
+of run 13: setup +20.6 ps at SS, hold +0.9 ps at FF and +12.0 ps at SS,
+shift setup +506.0 ps, port registers 23.8 ps from the mean, clock-pin slew
+44.5 ps, drop 2.65% on VSS, mutants 29 of 30 and 18 of 20 with survivors
+22, 92 and 93, spare gates 14 and 30.
+
+7 Open
 ======
 
 Hold at FF is +0.9 ps on A1 against +7.6 ps on A0. The worst path runs from

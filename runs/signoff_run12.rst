@@ -208,6 +208,5 @@ drop 2.66% on VSS, mutants 29 of 30 and 18 of 20.
 
 A release run of A1 was started one minute after it, with six jobs. Its main
 process reached 12.9 GB beside this run's, and the kernel's out-of-memory
-killer ended it in its first ten minutes. It was not started again, because
-it takes about 80 minutes alone, so A1's sign-off rests on its whole run
-(run 13), whose configuration lists nothing open either.
+killer ended it in its first ten minutes. It was made again alone as run
+15, which passed (Stepping A1 ECO on the final A0 database, section 6).
