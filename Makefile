@@ -105,10 +105,12 @@ own_checks: check_floorplan check_floorplan_bad check_slvt check_slvt_bad check_
 # routed layout after both
 layout_flow: model_check synth placed early_placed routed
 
-# The function checks take six cores and the layout eight. The checks on the
-# routed layout then run four at a time.
+# The function checks take six cores and the layout eight. Three jobs let the
+# early run on the placed design go beside the clock tree and routing, which
+# otherwise wait for the function checks. The checks on the routed layout then
+# run four at a time.
 ci:
-	$(MAKE) -j 2 signoff_ci layout_flow
+	$(MAKE) -j 3 signoff_ci layout_flow
 	$(MAKE) -j 4 layout_ci own_checks equiv
 
 # ----------------------------------------------------------------------------

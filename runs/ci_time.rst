@@ -63,7 +63,34 @@ clock), and built the same final DEF and netlist, byte for byte, as the
 build of runs 12 to 14. Its routing check took 1,408 s and its mutant check
 328 s. The 57 minutes above were measured beside a whole sign-off run.
 
-4 Open
+4 Job slots of the first phase
+==============================
+
+A run of .ci/run on a clean clone of commit f83a870 with an empty HOME
+passed in 39:50, beside the A1 release run (run 15), whose remaining groups
+used about two cores. The times of its files show where the first phase
+waited.
+
+======================================== ==========
+Step                                     Ends at
+======================================== ==========
+synthesis                                10:08:18
+detailed placement                       10:09:13
+function checks (ci_function)            10:13:53
+clock tree, 64 s of commands             10:15:09
+early run on the placed design           10:15:15
+detailed routing                         10:16:41
+final database                           10:17:09
+layout checks (ci_layout)                10:47:11
+======================================== ==========
+
+The early run started at 10:09:28, and the clock tree only when the function
+checks ended, because the first phase ran with two job slots and both were
+taken. The first phase now has three, so the clock tree, routing and the
+layout checks can start about 4.5 minutes earlier. No run of .ci/run alone
+was made with this change, so its time is not measured here.
+
+5 Open
 ======
 
 CI takes 32 to 37 minutes alone and about an hour beside a sign-off run,
