@@ -91,9 +91,9 @@ layout checks can start earlier.
 
 A run of .ci/run on a clean clone of commit 632d242, which has the change,
 passed in 40:43 beside the last 40 minutes of the whole A0 run of make
-signoff (run 16). Its final database was written 6:45 after the start
-(9:45 before) and its first phase ended after 7:35, but its routing check
-took 1,982 s against 1,408 s alone, because run 16's own routing and
+signoff (run 16). Its final database was written 6:45 after the start (about
+9:45 in the run above) and its first phase ended after 7:35, but its routing
+check took 1,982 s against 1,408 s alone, because run 16's own routing and
 constraint checks ran beside it. No run of .ci/run alone was made with the
 change, so its time alone is not measured here.
 
