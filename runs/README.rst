@@ -197,3 +197,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router, 0 deck
      - A1 of run 13, record compared 41 of 41
      - a1_eco.rst
+   * - 16
+     - make signoff from a clean clone, A0 and A1 to GDS, SIGNOFF PASS on both with the release bars (commit f83a870)
+     - make signoff SIGNOFF_FLAGS=--release
+     - +20.6 (sign-off, SS, both)
+     - 0
+     - +25.5 SS, +7.6 FF (A0); +12.0 SS, +0.9 FF (A1)
+     - 0
+     - 0 router, 0 deck
+     - both final DEFs equal to runs 11 to 15, record compared 39 and 41
+     - make_signoff_run16.rst
