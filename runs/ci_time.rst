@@ -24,7 +24,7 @@ checks and the equivalence proof. The times below are from that run.
 Step                               Minutes      Note
 ================================== ============ ===============================
 function checks                    14           mutants 822 s with six jobs
-synthesis and layout to GDS        about 12     laypnr stages, eight threads
+synthesis and layout to GDS        about 12     layout stages, eight threads
 early sign-off, placed design      9            sdc, constrained, exceptions
 first phase, end to end            19
 layout checks, routed layout       38           routing 2,291 s, macros 1,463 s
