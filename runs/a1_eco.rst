@@ -10,10 +10,10 @@ Both A1 changes were made with ``make a1_eco`` on the routed A0 database of
 run 11 (``A0_DIR`` set to a saved copy of run 11's ``build/flow``), then
 checked with ``make a1_compare a1_compare_bad a1_spare_map a1_bench equiv_a1
 equiv_a1_bad`` and the A1 sign-off configuration, in three sign-off runs of
-two jobs each. The hints of the proof came from ``build/a1_syn``, the synthesis of the patched
-RTL. The raw-or-coded limit edit is the one of section 15.1 of the block
-specification, and the word count edit that of section 15.2. An earlier pass
-on run 9 is kept in the before-and-after table.
+two jobs each. The hints of the proof came from ``build/a1_syn``, the
+synthesis of the patched RTL. The raw-or-coded limit edit is the one of
+section 15.1 of the block specification, and the word count edit that of
+section 15.2. An earlier pass on run 9 is kept in the before-and-after table.
 
 1 Edit
 ======
