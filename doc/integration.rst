@@ -30,10 +30,20 @@ netlist                       ``milos_ece.v``
 parasitics, each corner       ``milos_ece_slow.spef``, ``milos_ece_fast.spef``
 constraints, func             ``milos_ece.sdc``
 constraints, each mode        ``milos_ece_func.sdc``, ``milos_ece_shift.sdc``
-                              (as in ``constraints/``, which source the
-                              sign-off command's helper for the mean clock
-                              arrival)
 ============================= ==============================================
+
+The constraints in ``constraints/`` place each port budget at the mean clock
+arrival of the port registers, which a helper of the sign-off command finds
+in the layout. The mode constraints of the views stand alone. They are
+written by ``flow/handoff_sdc.tcl`` from the final layout with the extracted
+parasitics of both corners loaded, and name, for each clock, the register
+whose arrival lies nearest the mean at both corners as the reference pin of
+its budgets. A comment beside each gives the mean arrival at each corner.
+The same script then times the ports with the written file alone and stops
+the build unless the worst setup and hold slack of the input and output
+paths at each corner equal those of the constraints in ``constraints/``
+(``make handoff_sdc``). ``make handoff_sdc_bad`` shows that it refuses a copy
+with 1 ps more setup uncertainty.
 
 2 Pins
 ======

@@ -120,7 +120,7 @@ $(A1_LAYOUT)/milos_ece.gds: $(A1_LAYOUT)/milos_ece_final.odb
 a1_gds: $(A1_LAYOUT)/milos_ece.gds
 
 a1_handoff: $(A1_LAYOUT)/milos_ece.gds
-	$(A1_SUBMAKE) -o $(A1_LAYOUT)/milos_ece.gds handoff_views
+	$(A1_SUBMAKE) -o $(A1_LAYOUT)/milos_ece.gds handoff_views handoff_sdc
 
 handoff: a1_handoff
 

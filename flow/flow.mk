@@ -201,20 +201,44 @@ routed: gds
 # Views for integration
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff_views
+.PHONY: handoff handoff_views handoff_sdc handoff_sdc_bad
 
 HANDOFF     := $(FLOW_RESULTS)/handoff
-HANDOFF_SDC := $(HANDOFF)/milos_ece_model.sdc
+HANDOFF_SDC := $(FLOW_RESULTS)/handoff_model.sdc
 
 # The views of the layout in FLOW_RESULTS. make handoff adds those of A1.
-handoff: handoff_views
+handoff: handoff_views handoff_sdc handoff_sdc_bad
 
 handoff_views: $(FLOW_RESULTS)/11_finish.odb $(FLOW_RESULTS)/milos_ece.gds flow/handoff.tcl
 	mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/milos_ece_model.sdc $(HANDOFF)/milos_ece_func.sdc $(HANDOFF)/milos_ece_shift.sdc
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $(HANDOFF_SDC)
 	for corner in slow fast; do \
 	  export FLOW_CORNER=$$corner FLOW_HANDOFF_SDC=$(HANDOFF_SDC); \
 	  $(call run_stage,flow/handoff.tcl,handoff_$$corner) || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/milos_ece.gds $(HANDOFF)/milos_ece.gds
-	cp constraints/milos_ece_func.sdc constraints/milos_ece_shift.sdc $(HANDOFF)/
+
+# Each mode's constraints with the reference registers of the port budgets
+# named, so that they need no helper. The second pass of each mode times the
+# ports with the written file alone and must match the first.
+handoff_sdc: handoff_views flow/handoff_sdc.tcl
+	for mode in func shift; do \
+	  export FLOW_MODE=$$mode FLOW_SDC_PASS=resolve; \
+	  $(call run_stage,flow/handoff_sdc.tcl,handoff_sdc_$$mode) || exit 1; \
+	  export FLOW_SDC_PASS=check FLOW_SDC_CHECKED=$(HANDOFF)/milos_ece_$$mode.sdc; \
+	  $(call run_stage,flow/handoff_sdc.tcl,handoff_sdc_check_$$mode) || exit 1; \
+	  grep "^PASS" $(FLOW_LOGS)/handoff_sdc_check_$$mode.log; \
+	done
+
+# The check must refuse a copy with 1 ps more setup uncertainty
+handoff_sdc_bad: handoff_sdc
+	mkdir -p $(FLOW_RESULTS)/tests
+	sed 's/^set_clock_uncertainty -setup 20 /set_clock_uncertainty -setup 21 /' $(HANDOFF)/milos_ece_func.sdc \
+	  > $(FLOW_RESULTS)/tests/bad_func.sdc
+	! cmp -s $(HANDOFF)/milos_ece_func.sdc $(FLOW_RESULTS)/tests/bad_func.sdc
+	export FLOW_MODE=func FLOW_SDC_PASS=check FLOW_SDC_CHECKED=$(FLOW_RESULTS)/tests/bad_func.sdc; \
+	  if $(LAYOUT) flow/handoff_sdc.tcl > $(FLOW_LOGS)/handoff_sdc_bad.log 2>&1; then \
+	    echo "handoff_sdc_bad: the check passed a changed budget"; exit 1; \
+	  fi
+	grep "^FAIL" $(FLOW_LOGS)/handoff_sdc_bad.log
