@@ -164,18 +164,21 @@ equiv_a1_bad: equiv_a1_inputs
 # ----------------------------------------------------------------------------
 
 EQUIV_FROZEN  ?= aa5914c
-EQUIV_MODULES ?= ece_wr_builder ece_rd_ingest
+EQUIV_MODULES ?= ece_wr_builder ece_rd_ingest ece_wr_histogram ece_enc_lane
 EQUIV_RTL_DIR ?= build/equiv_rtl
 EQUIV_MODULE_PROOF := SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(EQUIV_THREADS) bash tools/equiv_rtl.sh
+
+# Submodules and macros of the modules that hold them
+EQUIV_EXTRA_ece_enc_lane := rtl/ece_wr_bin.sv rtl/ece_regfile_64x64.sv
+EQUIV_LIBS_ece_enc_lane  := $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
 
 # The fault turns the slot enable of the table beat capture around
 EQUIV_FAULT_MODULE := ece_rd_ingest
 EQUIV_RTL_FAULT    := s/if (slot == 1'(s)) begin/if (slot != 1'(s)) begin/
 
 equiv_rtl:
-	@for module in $(EQUIV_MODULES); do \
-	  $(EQUIV_MODULE_PROOF) $$module $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/$$module || exit 1; \
-	done
+	@$(foreach module,$(EQUIV_MODULES),EXTRA_SOURCES="$(EQUIV_EXTRA_$(module))" MACRO_LIBS="$(EQUIV_LIBS_$(module))" \
+	  $(EQUIV_MODULE_PROOF) $(module) $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/$(module) &&) true
 
 equiv_rtl_bad:
 	@$(EQUIV_MODULE_PROOF) $(EQUIV_FAULT_MODULE) $(EQUIV_FROZEN) \

@@ -15,7 +15,15 @@ EQUIV=${EQUIV:-eqcheck}
 THREADS=${THREADS:-4}
 WALL_S=${WALL_S:-600}
 
-sources="rtl/ece_pkg.sv rtl/${module}.sv"
+# Submodules come in EXTRA_SOURCES, and the Liberty of macros that they hold
+# in MACRO_LIBS, which keeps the macros as boxes on both sides
+sources="rtl/ece_pkg.sv ${EXTRA_SOURCES:-} rtl/${module}.sv"
+libs=""
+reads=""
+for lib in ${MACRO_LIBS:-}; do
+  libs="$libs --lib $lib"
+  reads="$reads read_liberty -lib $lib;"
+done
 name=${module}${fault:+_fault}
 
 mkdir -p "$dir/frozen" "$dir/current" "$dir/in"
@@ -48,16 +56,16 @@ fi
 # lowered to Yosys gate cells without optimisation, which keeps every
 # register and its name for a strict pairing. Its x constants (array reads
 # past the end, which no index reaches) are tied to 0.
-$SYNTH ref --top "$module" -o "$dir/in/${name}_golden.v" \
+$SYNTH ref --top "$module" -o "$dir/in/${name}_golden.v" $libs \
   --findings "$dir/in/${name}_golden.found" \
   $(for file in $sources; do echo "$dir/frozen/$(basename "$file")"; done) \
   > "$dir/${name}_golden.log" 2>&1 || { tail -n 20 "$dir/${name}_golden.log"; exit 1; }
 
-$SYNTH ref --top "$module" -o "$dir/${name}_current_ref.v" \
+$SYNTH ref --top "$module" -o "$dir/${name}_current_ref.v" $libs \
   $(for file in $sources; do echo "$dir/current/$(basename "$file")"; done) \
   > "$dir/${name}_current.log" 2>&1 || { tail -n 20 "$dir/${name}_current.log"; exit 1; }
 
-yosys -q -l "$dir/${name}_lower.log" -p "read_verilog -icells $dir/${name}_current_ref.v; \
+yosys -q -l "$dir/${name}_lower.log" -p "$reads read_verilog -icells $dir/${name}_current_ref.v; \
   hierarchy -top $module; techmap; setundef -zero; \
   write_verilog -noattr -noexpr $dir/in/${name}_candidate.v" || exit 1
 
@@ -75,6 +83,7 @@ coarse_cells: true
 fine_cells: both
 registers: paired
 clock: ['clk']
+liberty_files: [$(echo ${MACRO_LIBS:-} | sed 's/ /, /g')]
 threads: $THREADS
 budget_wall_s: $WALL_S
 report_json: ${name}_report.json
