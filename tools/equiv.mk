@@ -168,9 +168,11 @@ EQUIV_MODULES ?= ece_wr_builder ece_rd_ingest ece_wr_histogram ece_enc_lane
 EQUIV_RTL_DIR ?= build/equiv_rtl
 EQUIV_MODULE_PROOF := SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(EQUIV_THREADS) bash tools/equiv_rtl.sh
 
-# Submodules and macros of the modules that hold them
-EQUIV_EXTRA_ece_enc_lane := rtl/ece_wr_bin.sv rtl/ece_regfile_64x64.sv
-EQUIV_LIBS_ece_enc_lane  := $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+# Submodules and macros of the modules that hold them, and the reset of a
+# module whose reset now also clears its column counts
+EQUIV_EXTRA_ece_enc_lane       := rtl/ece_wr_bin.sv rtl/ece_regfile_64x64.sv
+EQUIV_LIBS_ece_enc_lane        := $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+EQUIV_RESET_ece_wr_histogram   := rst
 
 # The fault turns the slot enable of the table beat capture around
 EQUIV_FAULT_MODULE := ece_rd_ingest
@@ -178,6 +180,7 @@ EQUIV_RTL_FAULT    := s/if (slot == 1'(s)) begin/if (slot != 1'(s)) begin/
 
 equiv_rtl:
 	@$(foreach module,$(EQUIV_MODULES),EXTRA_SOURCES="$(EQUIV_EXTRA_$(module))" MACRO_LIBS="$(EQUIV_LIBS_$(module))" \
+	  RESET_PORT="$(EQUIV_RESET_$(module))" \
 	  $(EQUIV_MODULE_PROOF) $(module) $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/$(module) &&) true
 
 equiv_rtl_bad:

@@ -16,7 +16,9 @@ THREADS=${THREADS:-4}
 WALL_S=${WALL_S:-600}
 
 # Submodules come in EXTRA_SOURCES, and the Liberty of macros that they hold
-# in MACRO_LIBS, which keeps the macros as boxes on both sides
+# in MACRO_LIBS, which keeps the macros as boxes on both sides. With
+# RESET_PORT the proof runs from a reset of two ticks on that port, with the
+# registers free, for a module whose reset now clears more registers.
 sources="rtl/ece_pkg.sv ${EXTRA_SOURCES:-} rtl/${module}.sv"
 libs=""
 reads=""
@@ -81,7 +83,11 @@ input_paths:
   - ['in/${name}_candidate.v', 'in/${name}_golden.v.boxes']
 coarse_cells: true
 fine_cells: both
-registers: paired
+$(if [ -n "${RESET_PORT:-}" ]; then
+  printf "mode: reset\nreset: {%s: 1}\nreset_cycles: 2" "$RESET_PORT"
+else
+  echo "registers: paired"
+fi)
 clock: ['clk']
 liberty_files: [$(echo ${MACRO_LIBS:-} | sed 's/ /, /g')]
 threads: $THREADS

@@ -24,6 +24,10 @@ PNR          := laypnr
 PNR_FLAGS    := -no_splash -exit -threads $(THREADS)
 OPENROAD_EXE := /usr/local/bin/laypnr
 
+# Settings of the layout tool's own that the placement stage sources
+FLOW_PLACE_HOOK := tools/place_hook.tcl
+export FLOW_PLACE_HOOK
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
