@@ -133,10 +133,26 @@ module ece_enc_lane (
 
   always_ff @(posedge clk) begin
     if (load_step) begin
-      fill       <= emit_now ? total - 7'd32 : total;
-      step_shift <= fill_in;
-      step_value <= step_half ? value_upper : value_lower;
-      emit       <= emit_now;
+      fill            <= emit_now ? total - 7'd32 : total;
+      step_shift      <= fill_in;
+      step_value[7:0] <= step_half ? value_upper[7:0] : value_lower[7:0];
+      emit            <= emit_now;
+    end
+  end
+
+  // The high byte of a value is zero unless its entry escapes, so it is
+  // loaded only where an escape comes or a nonzero byte must clear, which
+  // saves its clock on most symbols. Both halves' escapes open it, because
+  // the half select arrives late, and so does a block's first step, which
+  // gives the byte a known value before any compare reads it.
+  logic step_high_load;
+
+  assign step_high_load = load_step && (step_first || entry_lower[12] || entry_upper[12]
+                                        || step_value[15:8] != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (step_high_load) begin
+      step_value[15:8] <= step_half ? value_upper[15:8] : value_lower[15:8];
     end
   end
 
@@ -172,9 +188,30 @@ module ece_enc_lane (
   assign accumulator_next = delay_emit ? {16'd0, merged[95:32]} : merged[79:0];
   assign taken_next       = (word_first ? 6'd0 : taken) + {5'd0, delay_emit};
 
+  // Each 16-bit slice is loaded only where the word stage can change it. The
+  // first word and an emit clear or shift all of it, and otherwise the new
+  // value lands in the slice of delay_shift and the next one. Once a block
+  // has emitted, the fill stays at 48 bits or more, so the three low slices
+  // are clocked on emits alone.
+  logic [4:0] slice_load;
+
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      slice_load[s] = load_word && (word_first || delay_emit || delay_shift[6:4] == 3'(s)
+                                    || (s > 0 && delay_shift[6:4] == 3'(s - 1)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 5; s++) begin
+      if (slice_load[s]) begin
+        accumulator[16 * s +: 16] <= accumulator_next[16 * s +: 16];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_word) begin
-      accumulator <= accumulator_next;
       taken       <= taken_next;
       if (delay_emit) begin
         word <= merged[31:0];

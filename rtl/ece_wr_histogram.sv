@@ -56,9 +56,38 @@ module ece_wr_histogram (
 
   always_ff @(posedge clk) begin
     if (beat_bins_valid) begin
-      column      <= column_next;
       column_last <= beat_bins_last;
       column_keep <= beat_bins_keep;
+    end
+  end
+
+  // A group of four bins is loaded only where a count is or becomes nonzero,
+  // because most beats hit a few bins and a zero column stays zero. This
+  // saves the clock of the other groups. The reset clears the columns, so
+  // that the compare with zero reads known values.
+  logic [BINS/4-1:0] group_load;
+
+  always_comb begin
+    for (int g = 0; g < BINS / 4; g++) begin
+      logic busy_group;
+      busy_group = 1'b0;
+      for (int b = 4 * g; b < 4 * g + 4; b++) begin
+        for (int i = 0; i < LANES; i++) begin
+          busy_group |= beat_bins[6 * i +: 6] == 6'(b);
+        end
+        busy_group |= column[b] != 5'd0;
+      end
+      group_load[g] = beat_bins_valid && busy_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BINS; b++) begin
+      if (rst) begin
+        column[b] <= 5'd0;
+      end else if (group_load[b / 4]) begin
+        column[b] <= column_next[b];
+      end
     end
   end
 
@@ -76,12 +105,13 @@ module ece_wr_histogram (
   end
 
   // A block's last beat hands its counts over and clears the counters, so the
-  // next block can count from its first beat on
+  // next block can count from its first beat on. A counter whose column is
+  // zero keeps its value, and is not clocked.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BINS; b++) begin
       if (rst) begin
         count[b] <= 12'd0;
-      end else if (column_valid) begin
+      end else if (column_valid && (column_last || column[b] != 5'd0)) begin
         count[b] <= column_last ? 12'd0 : count_sum[b];
       end
     end
