@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 10_eco
+load_stage 10_recover
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -49,7 +49,7 @@ $(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) \
 $(FLOW_RESULTS)/2_scan_swap.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.tcl
 	$(call run_stage,flow/scan_swap.tcl,2_scan_swap)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_scan_swap.odb flow/place.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_scan_swap.odb flow/place.tcl $(FLOW_PLACE_HOOK)
 	$(call run_stage,flow/place.tcl,3_place)
 
 $(FLOW_RESULTS)/3_spares.odb: $(FLOW_RESULTS)/3_place.odb flow/spares.tcl
@@ -107,6 +107,18 @@ hold_causes: flow/hold_causes.tcl
 	  $(call run_stage,flow/hold_causes.tcl,hold_causes)
 	cat $(FLOW_RESULTS)/reports/hold_causes.rpt
 
+# Clock and output activity of the flops in the full-load power run, by
+# register, to find registers that are clocked while their data rests
+ACTIVITY_DEF ?= $(FLOW_RESULTS)/milos_ece_final.def
+ACTIVITY_VCD ?= build/power/power_load.vcd
+
+.PHONY: clock_activity
+clock_activity: flow/clock_activity.py
+	mkdir -p $(FLOW_RESULTS)/reports
+	python3 flow/clock_activity.py --def $(ACTIVITY_DEF) --vcd $(ACTIVITY_VCD) --scope milos_ece_tb/dut \
+	  > $(FLOW_RESULTS)/reports/clock_activity.rpt
+	cat $(FLOW_RESULTS)/reports/clock_activity.rpt
+
 # Extracted slacks of the ECO in each mode, the shift mode's hold among them
 SLACK_DB   ?= $(FLOW_RESULTS)/10_eco.odb
 SLACK_SPEF ?= $(FLOW_RESULTS)/10_eco.spef
@@ -135,7 +147,7 @@ routed_picture: $(FLOW_RESULTS)/milos_ece_final.def flow/picture.tcl
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-.PHONY: cts global_route detail_route eco finish routed gds
+.PHONY: cts global_route detail_route eco recover finish routed gds
 
 FLOW_CORNERS := $(FLOW_COMMON) flow/corners.tcl
 
@@ -143,6 +155,7 @@ cts:          $(FLOW_RESULTS)/7_cts.odb
 global_route: $(FLOW_RESULTS)/8_grt.odb
 detail_route: $(FLOW_RESULTS)/9_route.odb
 eco:          $(FLOW_RESULTS)/10_eco.odb
+recover:      $(FLOW_RESULTS)/10_recover.odb
 finish:       $(FLOW_RESULTS)/11_finish.odb
 gds:          $(FLOW_RESULTS)/milos_ece.gds
 
@@ -158,7 +171,10 @@ $(FLOW_RESULTS)/9_route.odb: $(FLOW_RESULTS)/8_grt.odb flow/detail_route.tcl
 $(FLOW_RESULTS)/10_eco.odb: $(FLOW_RESULTS)/9_route.odb flow/eco.tcl
 	$(call run_stage,flow/eco.tcl,10_eco)
 
-$(FLOW_RESULTS)/11_finish.odb: $(FLOW_RESULTS)/10_eco.odb flow/finish.tcl
+$(FLOW_RESULTS)/10_recover.odb: $(FLOW_RESULTS)/10_eco.odb flow/vt_recover.tcl
+	$(call run_stage,flow/vt_recover.tcl,10_recover)
+
+$(FLOW_RESULTS)/11_finish.odb: $(FLOW_RESULTS)/10_recover.odb flow/finish.tcl
 	$(call run_stage,flow/finish.tcl,11_finish)
 
 $(FLOW_RESULTS)/milos_ece_final.def $(FLOW_RESULTS)/milos_ece_final.v: $(FLOW_RESULTS)/11_finish.odb

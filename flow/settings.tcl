@@ -132,6 +132,11 @@ set cut_pitch_m8_m9 0.114
 set place_density   0.65
 set place_seed      1
 
+# Weight of power against area in placement, in percent of area for 1% of
+# power. From 1 on, the placer lines up the registers of each clock gate,
+# which keeps the leaves of the clock tree short.
+set place_power_weight 1
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
@@ -200,6 +205,26 @@ set clock_wire_layer M5
 # uncertainty that the constraints already hold.
 set eco_setup_margin 3
 set eco_hold_margin  2
+
+# Cells of the data paths move to the next higher threshold in passes, each
+# taking the cells whose slack exceeds its bound in ps
+set vt_slack_bounds  {60 30 15 8 4}
+
+# Synchronizer stages keep their LVT flops, whose faster resolution the
+# crossings were planned with
+set vt_kept_cells    {*sync.stage*}
+
+# The metal-only A1 edit loads these registers' outputs with spare gates and
+# puts gates ahead of some of them, where no cell may change. Paths from and
+# to them keep this much setup slack above the ECO's margin through the
+# recovery, which covers one more gate input and its wire.
+set respin_registers {
+  u_wr.u_builder.size* u_wr.u_builder.build_coded*
+  u_rd.u_control.evt_coded* u_rd.u_control.words_taken* u_rd.u_control.words_header*
+  u_core_reset.logic_reset* u_control.u_status_source.held_frame*
+  u_control.u_status_sink.* u_control.u_reg_access.reg_rdata* u_control.u_reg_file.*
+}
+set respin_setup_reserve 20
 set filler_cells     {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R

@@ -1,0 +1,273 @@
+# ============================================================================
+# vt_recover.tcl  Threshold recovery by slack on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners 10_eco
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/10_eco.spef
+}
+
+# ----------------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------------
+
+# Each gate and scan flop of the data paths that has a twin of a higher
+# threshold and the same footprint. The clock network, the spares, the port
+# buffers and the ties keep their cells, so the tree, the spare map and the
+# ports stay as built. The tree is built for LVT flops, whose clock pins load
+# it slightly more than those of RVT flops.
+proc higher_vt {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc on_clock_network {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return 1
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [sta::is_clock $pin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set kept 0
+  foreach pattern $vt_kept_cells {
+    if {[string match $pattern [$inst getName]]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
+    continue
+  }
+  if {[regexp {^(TIE|TAP|FILL|DECAP|ICG|DFF|DHL|DLL)} $master]} {
+    continue
+  }
+  set twin [higher_vt $master]
+  if {$twin eq "" || [$db findMaster $twin] eq "NULL"} {
+    continue
+  }
+  if {[on_clock_network $inst]} {
+    continue
+  }
+  lappend candidates $inst
+}
+
+# ----------------------------------------------------------------------------
+# Slack of a cell
+# ----------------------------------------------------------------------------
+
+# The worst setup slack of any path through the cell, at either corner, in ps
+proc cell_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet [$inst getName]/*] {
+    if {[get_property $pin direction] eq "internal"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && [string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Names as the database holds them, with brackets escaped, and none for the
+# top level, which holds the ports
+proc db_name {inst} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  return [expr {$db_inst eq "NULL" ? "" : [$db_inst getName]}]
+}
+
+proc worst_setup {} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  return [expr {$path eq {} ? 1e9 : [get_property $path slack]}]
+}
+
+proc leakage_mw {} {
+  with_output_to_variable text {report_power -scene slow -digits 6}
+  set total 0.0
+  foreach group {Sequential Combinational Clock} {
+    if {![regexp "$group\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> value]} {
+      error "no $group leakage in the power report"
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {1000.0 * $total}]
+}
+
+proc vt_counts {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]
+        && ![regexp {^(TAP|FILL|DECAP)} [[$inst getMaster] getName]]} {
+      dict incr counts $vt
+    }
+  }
+  return $counts
+}
+
+# ----------------------------------------------------------------------------
+# Passes
+# ----------------------------------------------------------------------------
+
+set report [open $reports/vt_recover.rpt w]
+puts $report [format "%-26s %8d" "candidate cells" [llength $candidates]]
+puts $report [format "%-26s %s" "cells by threshold" [vt_counts]]
+puts $report [format "%-26s %8.3f mW" "leakage at SS" [leakage_mw]]
+corner_slacks $report "before"
+set slew_before [sta::max_slew_violation_count]
+set cap_before  [sta::max_capacitance_violation_count]
+
+# Each pass swaps the cells whose slack exceeds its bound, then takes back
+# the swaps on every path that ends under the margin, until none is left.
+# Setup and hold may not fall below the ECO's margins, nor below their start
+# where that was less
+proc worst_hold {} {
+  set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  return [expr {$path eq {} ? 1e9 : [get_property $path slack]}]
+}
+set margin     [expr {min($eco_setup_margin, [worst_setup])}]
+set hold_floor [expr {min($eco_hold_margin, [worst_hold])}]
+
+# Paths from and to the registers of the A1 edit keep the reserve too
+set respin_cells [get_cells -quiet $respin_registers]
+if {![llength $respin_cells]} {
+  error "no register of the A1 edit in the layout"
+}
+proc respin_worst {cells} {
+  set worst 1e9
+  foreach side {-from -to} {
+    set path [lindex [find_timing_paths -path_delay max $side $cells -group_path_count 1 -sort_by_slack] 0]
+    if {$path ne {}} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set respin_floor [expr {min($eco_setup_margin + $respin_setup_reserve, [respin_worst $respin_cells])}]
+puts $report [format "%-26s %8.1f ps setup, %.1f ps hold, %.1f ps at the A1 registers" \
+  "floors" $margin $hold_floor $respin_floor]
+foreach bound $vt_slack_bounds {
+  set chosen {}
+  foreach inst $candidates {
+    if {[higher_vt [[$inst getMaster] getName]] ne "" && [cell_slack $inst] > $bound} {
+      lappend chosen $inst
+    }
+  }
+  set swapped [dict create]
+  foreach inst $chosen {
+    set master [[$inst getMaster] getName]
+    dict set swapped [$inst getName] $master
+    $inst swapMaster [$db findMaster [higher_vt $master]]
+  }
+  set taken_back 0
+  for {set round 0} {$round < 20} {incr round} {
+    set late [concat \
+      [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 2000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay max -from $respin_cells -slack_max $respin_floor -group_path_count 500 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay max -to $respin_cells -slack_max $respin_floor -group_path_count 500 -endpoint_path_count 1]]
+    if {![llength $late]} {
+      break
+    }
+    set restored 0
+    # The swapped cells on each late path go back first. Where the path has
+    # none, those that load its nets go back, since a cell of another
+    # threshold has other pin capacitances, and those that drive the other
+    # inputs of its cells, since the slowest input edge sets the output slew.
+    set names {}
+    foreach path $late {
+      set on_path {}
+      set beside {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [$pin instance]
+        lappend on_path [db_name $inst]
+        if {[get_property $pin direction] eq "output"} {
+          foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            lappend beside [db_name [$load instance]]
+          }
+        } else {
+          foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+              lappend beside [db_name [$driver instance]]
+            }
+          }
+        }
+      }
+      # Flops of another threshold also load the clock leaves less, which
+      # moves the arrival at the path's own registers
+      foreach side {startpoint endpoint} {
+        set pin [get_property $path $side]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock"] {
+          foreach leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == input"] {
+            lappend beside [db_name [$leaf instance]]
+          }
+        }
+      }
+      set own [lmap name $on_path {expr {[dict exists $swapped $name] ? $name : [continue]}}]
+      if {[llength $own]} {
+        lappend names {*}$own
+      } else {
+        lappend names {*}$beside
+      }
+    }
+    foreach name [lsort -unique $names] {
+      if {[dict exists $swapped $name]} {
+        [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        incr restored
+      }
+    }
+    incr taken_back $restored
+    if {$restored == 0} {
+      break
+    }
+  }
+  puts $report [format "bound %5.1f ps  swapped %6d  taken back %6d  worst setup %6.1f ps" \
+    $bound [expr {[dict size $swapped] + $taken_back}] $taken_back [worst_setup]]
+}
+
+corner_slacks $report "after"
+puts $report [format "%-26s %s" "cells by threshold" [vt_counts]]
+puts $report [format "%-26s %8.3f mW" "leakage at SS" [leakage_mw]]
+set slew_after [sta::max_slew_violation_count]
+set cap_after  [sta::max_capacitance_violation_count]
+puts $report [format "%-26s %d before, %d after" "slew violations" $slew_before $slew_after]
+puts $report [format "%-26s %d before, %d after" "capacitance violations" $cap_before $cap_after]
+close $report
+
+if {[worst_setup] < $margin || [worst_hold] < $hold_floor || [respin_worst $respin_cells] < $respin_floor
+    || $slew_after > $slew_before || $cap_after > $cap_before} {
+  error "threshold recovery left slack under its floors, or added slew or capacitance violations"
+}
+
+save_stage 10_recover
