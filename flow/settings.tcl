@@ -225,6 +225,11 @@ set respin_registers {
   u_control.u_status_sink.* u_control.u_reg_access.reg_rdata* u_control.u_reg_file.*
 }
 set respin_setup_reserve 20
+
+# Port paths keep this much above the ECO's margin, because sign-off times
+# each corner alone and can choose another reference register for the
+# budgets than the flow, whose sessions hold both corners
+set port_setup_reserve   10
 set filler_cells     {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R

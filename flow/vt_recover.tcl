@@ -15,6 +15,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/10_eco.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# found again on the extracted wires, as sign-off finds it
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------------
@@ -154,24 +159,27 @@ proc worst_hold {} {
 set margin     [expr {min($eco_setup_margin, [worst_setup])}]
 set hold_floor [expr {min($eco_hold_margin, [worst_hold])}]
 
-# Paths from and to the registers of the A1 edit keep the reserve too
+# Paths from and to the registers of the A1 edit keep their reserve, and
+# the port paths theirs, since the reference register of the budgets can
+# move with the recovery
 set respin_cells [get_cells -quiet $respin_registers]
 if {![llength $respin_cells]} {
   error "no register of the A1 edit in the layout"
 }
+proc side_worst {side objects} {
+  set path [lindex [find_timing_paths -path_delay max $side $objects -group_path_count 1 -sort_by_slack] 0]
+  return [expr {$path eq {} ? 1e9 : [get_property $path slack]}]
+}
 proc respin_worst {cells} {
-  set worst 1e9
-  foreach side {-from -to} {
-    set path [lindex [find_timing_paths -path_delay max $side $cells -group_path_count 1 -sort_by_slack] 0]
-    if {$path ne {}} {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
+  return [expr {min([side_worst -from $cells], [side_worst -to $cells])}]
+}
+proc port_worst {} {
+  return [expr {min([side_worst -from [all_inputs -no_clocks]], [side_worst -to [all_outputs]])}]
 }
 set respin_floor [expr {min($eco_setup_margin + $respin_setup_reserve, [respin_worst $respin_cells])}]
-puts $report [format "%-26s %8.1f ps setup, %.1f ps hold, %.1f ps at the A1 registers" \
-  "floors" $margin $hold_floor $respin_floor]
+set port_floor   [expr {min($eco_setup_margin + $port_setup_reserve, [port_worst])}]
+puts $report [format "%-26s %8.1f ps setup, %.1f ps hold, %.1f ps at the A1 registers, %.1f ps at the ports" \
+  "floors" $margin $hold_floor $respin_floor $port_floor]
 foreach bound $vt_slack_bounds {
   set chosen {}
   foreach inst $candidates {
@@ -185,13 +193,16 @@ foreach bound $vt_slack_bounds {
     dict set swapped [$inst getName] $master
     $inst swapMaster [$db findMaster [higher_vt $master]]
   }
+  set pass_swaps $swapped
   set taken_back 0
   for {set round 0} {$round < 20} {incr round} {
     set late [concat \
       [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] \
       [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 2000 -endpoint_path_count 1] \
       [find_timing_paths -path_delay max -from $respin_cells -slack_max $respin_floor -group_path_count 500 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay max -to $respin_cells -slack_max $respin_floor -group_path_count 500 -endpoint_path_count 1]]
+      [find_timing_paths -path_delay max -to $respin_cells -slack_max $respin_floor -group_path_count 500 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -slack_max $port_floor -group_path_count 1000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay max -to [all_outputs] -slack_max $port_floor -group_path_count 1000 -endpoint_path_count 1]]
     if {![llength $late]} {
       break
     }
@@ -252,8 +263,18 @@ foreach bound $vt_slack_bounds {
       break
     }
   }
-  puts $report [format "bound %5.1f ps  swapped %6d  taken back %6d  worst setup %6.1f ps" \
-    $bound [expr {[dict size $swapped] + $taken_back}] $taken_back [worst_setup]]
+  # A pass that still leaves a path under its floors is taken back whole,
+  # which restores the timing from before it
+  set undone ""
+  if {[worst_setup] < $margin || [worst_hold] < $hold_floor || [respin_worst $respin_cells] < $respin_floor
+      || [port_worst] < $port_floor} {
+    dict for {name master} $pass_swaps {
+      [$block findInst $name] swapMaster [$db findMaster $master]
+    }
+    set undone "  taken back whole"
+  }
+  puts $report [format "bound %5.1f ps  swapped %6d  taken back %6d  worst setup %6.1f ps%s" \
+    $bound [dict size $pass_swaps] $taken_back [worst_setup] $undone]
 }
 
 corner_slacks $report "after"
@@ -266,7 +287,7 @@ puts $report [format "%-26s %d before, %d after" "capacitance violations" $cap_b
 close $report
 
 if {[worst_setup] < $margin || [worst_hold] < $hold_floor || [respin_worst $respin_cells] < $respin_floor
-    || $slew_after > $slew_before || $cap_after > $cap_before} {
+    || [port_worst] < $port_floor || $slew_after > $slew_before || $cap_after > $cap_before} {
   error "threshold recovery left slack under its floors, or added slew or capacitance violations"
 }
 
