@@ -119,6 +119,24 @@ clock_activity: flow/clock_activity.py
 	  > $(FLOW_RESULTS)/reports/clock_activity.rpt
 	cat $(FLOW_RESULTS)/reports/clock_activity.rpt
 
+# The abstract against that of another build, such as a release's: outline,
+# pin names, directions, layers and shapes must be equal. The compare must
+# refuse a copy with one pin renamed.
+LEF_REFERENCE ?= $(HANDOFF)/milos_ece.lef
+
+.PHONY: lef_compare lef_compare_bad
+lef_compare: flow/compare_lef.py
+	python3 flow/compare_lef.py $(LEF_REFERENCE) $(HANDOFF)/milos_ece.lef | tee $(FLOW_RESULTS)/reports/lef_compare.rpt
+
+lef_compare_bad: flow/compare_lef.py
+	mkdir -p $(FLOW_RESULTS)/tests
+	sed 's/^  PIN clk$$/  PIN clock/; s/^  END clk$$/  END clock/' $(HANDOFF)/milos_ece.lef > $(FLOW_RESULTS)/tests/renamed_pin.lef
+	if python3 flow/compare_lef.py $(HANDOFF)/milos_ece.lef $(FLOW_RESULTS)/tests/renamed_pin.lef \
+	    > $(FLOW_LOGS)/lef_compare_bad.log; then \
+	  echo "lef_compare_bad: the compare passed a renamed pin"; exit 1; \
+	fi
+	grep "^FAIL" $(FLOW_LOGS)/lef_compare_bad.log
+
 # Extracted slacks of the ECO in each mode, the shift mode's hold among them
 SLACK_DB   ?= $(FLOW_RESULTS)/10_eco.odb
 SLACK_SPEF ?= $(FLOW_RESULTS)/10_eco.spef
@@ -177,7 +195,10 @@ $(FLOW_RESULTS)/10_recover.odb: $(FLOW_RESULTS)/10_eco.odb flow/vt_recover.tcl
 $(FLOW_RESULTS)/11_finish.odb: $(FLOW_RESULTS)/10_recover.odb flow/finish.tcl
 	$(call run_stage,flow/finish.tcl,11_finish)
 
+# The finish stage writes both, and the recipe makes make read their new
+# times, so that the GDS follows a new layout
 $(FLOW_RESULTS)/milos_ece_final.def $(FLOW_RESULTS)/milos_ece_final.v: $(FLOW_RESULTS)/11_finish.odb
+	test -s $@
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -41,15 +41,31 @@ place_pin -pin_name fab_wr_tvalid -layer $pin_layer_side \
   -location [list [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu) - 10}]] \
   -force_to_die_boundary
 
-# Chain 3 cut after its first flop
-foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-  set flop [$iterm getInst]
-}
-foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
+# Chain 3 cut after its first flop. Hold repair can put buffers on the
+# chain, so each scan input is found through them.
+proc scan_input_behind {net} {
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[[$iterm getMTerm] getName] eq "A"} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      error "no scan input behind [$net getName]"
+    }
+    set net $next
   }
 }
+
+set flop [[scan_input_behind [[$block findBTerm {scan_in[3]}] getNet]] getInst]
+[scan_input_behind [[$flop findITerm QN] getNet]] disconnect
 
 file mkdir $results/tests
 write_def $results/tests/bad_floorplan.def
