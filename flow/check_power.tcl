@@ -13,6 +13,12 @@ set idle_limit      0.15
 set least_annotated 0.90
 set macro_count     36
 
+# Release 1.1 holds standard-cell power at full load 10% and leakage 30%
+# below release 1.0 (82.979 mW and 2.482 mW), and idle power at most at 1.0's
+set load_limit_mw    74.7
+set leakage_limit_mw 1.737
+set idle_limit_mw    6.384
+
 set failures 0
 proc verdict {name passed detail} {
   if {$passed} {
@@ -80,10 +86,10 @@ verdict macros [expr {$macros == $macro_count}] "$macros macros in the layout, $
 # Power of each activity file
 # ----------------------------------------------------------------------------
 
-proc group_power {json group run} {
-  set pattern [format {"%s":\s*\{[^\}]*"total":\s*([-+0-9.eE]+)} $group]
+proc group_power {json group run {part total}} {
+  set pattern [format {"%s":\s*\{[^\}]*"%s":\s*([-+0-9.eE]+)} $group $part]
   if {![regexp $pattern $json -> value] || ![string is double -strict $value]} {
-    verdict parse 0 "no $group power in the report of $run"
+    verdict parse 0 "no $part $group power in the report of $run"
     return 0.0
   }
   return $value
@@ -131,7 +137,12 @@ proc activity_power {run file} {
   close $handle
   set total [group_power $json Total $run]
   set macro [group_power $json Macro $run]
-  return [dict create cells [expr {1000.0 * ($total - $macro)}] macros [expr {1000.0 * $macro}] share $share]
+  set leakage 0.0
+  foreach group {Sequential Combinational Clock} {
+    set leakage [expr {$leakage + [group_power $json $group $run leakage]}]
+  }
+  return [dict create cells [expr {1000.0 * ($total - $macro)}] macros [expr {1000.0 * $macro}] \
+    leakage [expr {1000.0 * $leakage}] share $share]
 }
 
 set power [dict create]
@@ -144,10 +155,10 @@ foreach run {load idle} {
 # ----------------------------------------------------------------------------
 
 puts ""
-puts [format "%-6s %14s %12s %10s" run "cells (mW)" "macros (mW)" annotated]
+puts [format "%-6s %14s %14s %12s %10s" run "cells (mW)" "leakage (mW)" "macros (mW)" annotated]
 foreach run {load idle} {
-  puts [format "%-6s %14.3f %12.3f %9.1f%%" $run [dict get $power $run cells] \
-    [dict get $power $run macros] [expr {100.0 * [dict get $power $run share]}]]
+  puts [format "%-6s %14.3f %14.3f %12.3f %9.1f%%" $run [dict get $power $run cells] \
+    [dict get $power $run leakage] [dict get $power $run macros] [expr {100.0 * [dict get $power $run share]}]]
 }
 
 set load_power [dict get $power load cells]
@@ -159,9 +170,16 @@ if {$load_power <= 0.0} {
   set ratio [expr {$idle_power / $load_power}]
 }
 puts ""
-verdict idle_ratio [expr {$ratio <= $idle_limit}] \
-  [format "idle %.3f mW / full load %.3f mW = %.2f%% (limit %.0f%%)" \
-    $idle_power $load_power [expr {100.0 * $ratio}] [expr {100.0 * $idle_limit}]]
+set load_leakage [dict get $power load leakage]
+verdict full_load [expr {$load_power <= $load_limit_mw}] \
+  [format "standard cells at full load %.3f mW (limit %.1f mW)" $load_power $load_limit_mw]
+verdict leakage [expr {$load_leakage <= $leakage_limit_mw}] \
+  [format "standard-cell leakage at full load %.3f mW (limit %.3f mW)" $load_leakage $leakage_limit_mw]
+
+# Idle power is judged with its ratio, so that open root gates fail one verdict
+verdict idle_ratio [expr {$ratio <= $idle_limit && $idle_power <= $idle_limit_mw}] \
+  [format "idle %.3f mW / full load %.3f mW = %.2f%% (limits %.0f%% and %.3f mW)" \
+    $idle_power $load_power [expr {100.0 * $ratio}] [expr {100.0 * $idle_limit}] $idle_limit_mw]
 
 if {$failures > 0} {
   puts "check_power: $failures failures"
