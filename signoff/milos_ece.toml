@@ -104,3 +104,9 @@ input_ns  = [0.0, 0.34]
 output_ns = [0.0, 0.34]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# Release 1.1 holds standard-cell power 10% below release 1.0's 50.15 mW
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 45.1
