@@ -54,8 +54,31 @@ proc on_clock_network {inst} {
   return 0
 }
 
+# The repeaters of the scan enable and test mode trees hold a constant in
+# func, so the recovery saves nothing there, and their slews are judged with
+# the enables free. They keep their cells.
+set test_trees {}
+set frontier [lmap port {scan_en test_mode} {[$block findBTerm $port] getNet}]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+          && ![dict exists $test_trees [$inst getName]]} {
+        dict set test_trees [$inst getName] 1
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
+  if {[dict exists $test_trees [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
     continue
@@ -142,11 +165,19 @@ proc vt_counts {} {
 
 set report [open $reports/vt_recover.rpt w]
 puts $report [format "%-26s %8d" "candidate cells" [llength $candidates]]
+puts $report [format "%-26s %8d" "scan enable repeaters kept" [dict size $test_trees]]
 puts $report [format "%-26s %s" "cells by threshold" [vt_counts]]
 puts $report [format "%-26s %8.3f mW" "leakage at SS" [leakage_mw]]
 corner_slacks $report "before"
-set slew_before [sta::max_slew_violation_count]
-set cap_before  [sta::max_capacitance_violation_count]
+# Slew and capacitance are counted with the scan enables free, as the ECO
+# repairs them
+proc electrical_counts {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $counts
+}
+lassign [electrical_counts] slew_before cap_before
 
 # Each pass swaps the cells whose slack exceeds its bound, then takes back
 # the swaps on every path that ends under the margin, until none is left.
@@ -280,8 +311,7 @@ foreach bound $vt_slack_bounds {
 corner_slacks $report "after"
 puts $report [format "%-26s %s" "cells by threshold" [vt_counts]]
 puts $report [format "%-26s %8.3f mW" "leakage at SS" [leakage_mw]]
-set slew_after [sta::max_slew_violation_count]
-set cap_after  [sta::max_capacitance_violation_count]
+lassign [electrical_counts] slew_after cap_after
 puts $report [format "%-26s %d before, %d after" "slew violations" $slew_before $slew_after]
 puts $report [format "%-26s %d before, %d after" "capacitance violations" $cap_before $cap_after]
 close $report
