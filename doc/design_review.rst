@@ -166,3 +166,46 @@ what has been run, and names the run.
        last needed row is read (section 6.1).
      - bench runs tables, gaps (stalled fab_rd_tready)
      - passed: bench tables, gaps
+
+2 Release 1.1 power recovery
+============================
+
+The changes of release 1.1 (specification sections 11 and 14) were reviewed
+in the same way before the layout that carries them was signed off. The
+reader had the requirements, the specification and the proposed plan text
+with the RTL change, and worked the new enables, the reset, scan shift, the
+enable timing and the threshold recovery through concrete cases. The two
+faults below were found. The reader could show no fault in the new enables,
+which the equivalence checker also proves equal to the frozen RTL.
+
+.. list-table:: Review findings of release 1.1
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - PR-1
+     - The recovery spends setup slack down to the ECO's 3 ps margin. The A1
+       edit then adds a spare gate input (0.88 fF, about 7 to 9 ps on an
+       RVT flop's output) and wire to words_taken, words_header and size,
+       where no cell may change, so a path left at 5 ps fails A1 at -2 ps.
+     - serious
+     - Paths from and to the registers of the A1 edit keep 20 ps above the
+       ECO's margin, or their start where that was less, through the
+       recovery (section 11).
+     - threshold recovery report (floors); A1 replay on the release 1.1 A0
+       database
+     - recovery floors in place; A1 replay not yet run
+   * - PR-2
+     - The first pass moved both stages of every reset and handshake
+       synchronizer to RVT, whose clock-to-output is 76 ps against 57 ps
+       for LVT, so they resolve more slowly than the crossings were planned
+       with.
+     - lesser
+     - Synchronizer stages keep their LVT flops (section 11).
+     - threshold recovery report (candidate count)
+     - kept out of the recovery

@@ -653,8 +653,26 @@ Each direction's clock is stopped at its root gate when it has no block in
 flight and no valid input, so an idle engine runs only the wake logic, the
 crossings and the register port. Standard-cell power while idle must stay at or
 below 15% of the power at full load in both directions. Registers that hold
-data across cycles get clock gates in synthesis. Flops and clock buffers are
-LVT, and SLVT is kept to at most 25% of instances.
+data across cycles get clock gates in synthesis. Where the full-load run
+clocks a register group on most cycles while its data rarely moves, the RTL
+gives the group finer enables of its own (section 14). Placement weighs the
+power of the registers' clock pins, which keeps the registers of each clock
+gate together.
+
+Clock buffers and clock gates are LVT, and the clock tree is built with LVT
+flops. Once the layout is routed and repaired, a threshold recovery moves each
+gate and scan flop of the data paths whose slack allows it to the next higher
+threshold of the same footprint (SLVT to LVT, LVT to RVT). It works in passes
+that each take the cells whose setup slack exceeds a bound (60, 30, 15, 8 and
+4 ps), and takes back every swap on or beside a path that ends under its
+floors: the ECO's margins of 3 ps setup at SS and 2 ps hold at both corners,
+or the start where that was less, 10 ps above the setup margin on the port
+paths, and 20 ps above it on paths from and to the registers that the A1
+edit loads (section 15). A pass that still leaves a path under its floors is
+taken back whole. The clock network, the synchronizer stages, the repeaters
+of the scan enable and test mode trees, the spare cells, the port buffers
+and the ties keep their cells, and no wire changes, because the footprints
+are equal. SLVT is kept to at most 25% of instances.
 
 Scan is full. One chain covers the reg_clk domain and 16 balanced chains cover
 clk, so no chain mixes clocks, and no chain ends on a synchronizer's first
@@ -895,6 +913,26 @@ emitter and its FIFO. Synthesis gives the same netlist byte for byte before and
 after the change, and the check now pairs every register.
 
 Run 11 (runs/README.rst) is the layout of the RTL with these four changes.
+
+For release 1.1, four register groups of the write path got enables of
+their own, in commit 95982e5 ("Write path: the histogram counters and column
+counts, the lane accumulator slices and the step values' high bytes load only
+where their data can change"). In the full-load power run of the release 1.0
+layout (make clock_activity) the lane accumulators (1,280 flops), the
+histogram counters (768) and column counts (320) and the lane step values
+(256) were clocked on every cycle, while their outputs changed 0.02 to 0.11
+times a cycle. A 16-bit accumulator slice now loads only on the first word,
+on an emit, or where the new value lands, a counter only where its column is
+nonzero or the block ends, a group of four column counts only where one of
+its bins is hit or a count must clear, and the high byte of a step value only
+on an escape in either table half, on a block's first step, or where a
+nonzero byte must clear. The reset now also clears the column counts, so that
+their compare with zero reads known values in a four-state run. The
+equivalence checker proves the encode lane equal to the frozen RTL register
+by register and the histogram equal at its ports from a reset (make
+equiv_rtl). In the power run of the release 1.1 layout the accumulators are
+clocked on 39% of cycles, the counters on 10%, the column counts on 20% and
+the step values on 72%.
 
 15 Stepping A1
 ==============
