@@ -207,3 +207,63 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router, 0 deck
      - both final DEFs equal to runs 11 to 15, record compared 39 and 41
      - make_signoff_run16.rst
+   * - 17
+     - global route, seven clock tree settings on the placed release 1.0 design (copies of commit 152b024)
+     - cts, global_route
+     - +12.0 to -77.1 (flow, SS, after repair)
+     - not read
+     - +2.2 to +8.1 FF (flow)
+     - not read
+     - not run
+     - 742 to 4,609 clk buffers against 806, none kept
+     - power_recovery.rst
+   * - 18
+     - ECO, synthesis with a weight of power (copy)
+     - finish, check_power
+     - -25.5 (ECO, SS)
+     - not read
+     - +8.6 FF (ECO)
+     - not read
+     - not read
+     - 472 clock gates, 79.23 mW at full load, not kept
+     - power_recovery.rst
+   * - 19
+     - final layout, RTL enables of three groups, recovery of gates (copy)
+     - finish, check_power
+     - +3.0 (recovery, SS)
+     - not read
+     - +7.9 FF (recovery)
+     - not read
+     - not read
+     - 6,521 hold cells, 79.20 mW at full load
+     - power_recovery.rst
+   * - 20
+     - final layout, scan flops at RVT before the tree (copy)
+     - finish, check_power
+     - +3.0 (recovery, SS)
+     - not read
+     - +7.8 FF (recovery)
+     - not read
+     - not read
+     - 2,126 clk buffers, 89.32 mW at full load, not kept
+     - power_recovery.rst
+   * - 21
+     - final layout, final RTL, recovery of gates and flops (copy)
+     - finish, check_power
+     - +3.0 (recovery, SS)
+     - not read
+     - +7.6 FF (recovery)
+     - not read
+     - not read
+     - 1,957 clk buffers, 86.92 mW at full load
+     - power_recovery.rst
+   * - 22
+     - GDS with the placement weight, sign-off bench, slack, power, drop and electrical groups
+     - routed, check_power, signoff --only
+     - +2.0 (flow, SS); sign-off slack passed
+     - 0
+     - +6.6 FF (flow)
+     - 2 tracks at global route
+     - 0 router violations
+     - 606 clk buffers, 74.53 mW at full load, electrical failed on 19 pins
+     - power_recovery.rst

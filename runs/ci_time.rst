@@ -97,8 +97,20 @@ check took 1,982 s against 1,408 s alone, because run 16's own routing and
 constraint checks ran beside it. No run of .ci/run alone was made with the
 change, so its time alone is not measured here.
 
-5 Open
+5 Three first-phase jobs
+========================
+
+A run of .ci/run on a clean clone of commit 152b024 with an empty HOME passed
+in 29:53. Its first phase ran alone: the final database was written 4:51
+after the start and the layout checks began after 7:35. In its second phase,
+trial layout and power runs of four to six threads ran beside it, up to three
+at a time, while the routing check, which binds that phase, ran on its own
+tiles (1,437 s, against 1,408 s in the run alone of section 3). The CI run of
+the landing of the same commit, with nothing else on the machine, passed in
+1,954 s (32:34).
+
+6 Open
 ======
 
-CI takes 32 to 37 minutes alone and about an hour beside a sign-off run,
-bound by the routing check's serial tiles. The aim of 30 minutes is not met.
+CI takes 30 to 33 minutes with three first-phase jobs, bound by the routing
+check's serial tiles, against the aim of 30 minutes.

@@ -1,0 +1,288 @@
+.. ==========================================================================
+.. power_recovery.rst  Standard-cell power recovery of release 1.1
+.. ==========================================================================
+
+==================================
+Release 1.1 power recovery
+==================================
+
+Release 1.1 lowers the standard-cell power of milos_ece at full load with the
+pins, outline, function and timing targets of release 1.0 (commit f83a870).
+Its targets are at most 74.7 mW at full load on the released workload (10%
+below 82.98 mW), leakage at SS 30% below release 1.0's, and at most 45.1 mW
+of standard cells in the sign-off command's own power figure (90% of 50.15
+mW). Power was first broken down on the release 1.0 layout, and each change
+below was judged on its own layout run. Runs 17 to 22 of the run table are
+these runs.
+
+1 Baseline
+==========
+
+The figures of release 1.0 come from its own runs: ``make check_power`` on
+the layout that run 16 rebuilt, the clock report and hold causes of that
+layout, and the whole sign-off run with the release bars (run 16).
+
+=================================== ================ ==============================
+Figure                              Release 1.0      Source
+=================================== ================ ==============================
+standard cells, full load, SS       82.98 mW         check_power
+  sequential                        26.93 mW         check_power
+  combinational                     35.22 mW         check_power
+  clock network                     20.83 mW         check_power
+  leakage                           2.48 mW          check_power
+idle                                6.38 mW (7.69%)  check_power
+clk latency, SS, min / mean / max   53.9 / 434.2 /   clock report
+                                    457.8 ps
+reg_clk mean latency, SS            355.0 ps         clock report
+clock buffers                       878 BUFx12       final layout
+hold cells                          5,486            hold causes
+SLVT share                          15.85%           check_slvt
+cell area at sign-off               21,449 um2       run 16
+sign-off power_mw                   299.17 mW        run 16
+sign-off macro_power_mw             249.02 mW        run 16
+sign-off standard cells             50.15 mW         run 16
+  clock / combinational /           13.89 / 19.93 /  run 16
+  sequential                        16.33 mW
+sign-off clock_latency_ns           0.391            run 16
+sign-off clock_skew_ns              0.049            run 16
+=================================== ================ ==============================
+
+2 Where the power went
+======================
+
+Three causes stood out on the release 1.0 layout.
+
+The flops are clocked far more often than their data moves. ``make
+clock_activity`` counts, in the full-load activity of ``make check_power``,
+the rising edges at each flop's clock pin and the changes of its output.
+The flops were clocked on 38% of cycles and their outputs changed 0.093
+times a cycle. Four register groups of the write path were clocked on every
+cycle while their outputs rarely moved, and took a quarter of all clock
+edges at flops::
+
+   register                                flops  clocked  changes  share
+   u_wr.g_lane.u_lane.accumulator           1280    1.000    0.052  11.9%
+   u_wr.u_histogram.count                    768    1.000    0.019   7.2%
+   u_wr.u_histogram.column                   320    1.000    0.029   3.0%
+   u_wr.g_lane.u_lane.step_value             256    1.000    0.106   2.4%
+
+Leakage is half in SLVT gates and a third in the LVT flops. The sign-off
+command's per-instance power of the same layout at SS (run 12b), summed by
+threshold, gave 1.30 mW of leakage in 19,858 SLVT cells, 1.17 mW in 59,536
+LVT cells (0.75 mW of it in the flops) and 0.06 mW in 45,886 RVT cells. Setup slack was +9.3 ps on the flow's own
+extraction after the ECO and +20.6 ps at sign-off, and most gates had far
+more.
+
+The clock network is mostly the tree above the clock gates. A report of the
+clock buffers and the clock gates alone, in a session on the ECO database
+with the full-load activity, gave 12.69 mW for the 878 buffers and their
+nets (5.28 mW internal) and 8.14 mW for the 2,117 clock gates and their leaf
+nets. Synthesis gives each set of up to 15 register bits its own gate, so the
+gates are the leaves of the tree, and the buffers above them stand in nine
+levels of BUFx12 with 31 mm of wire, beside 57 mm of leaf wire.
+
+3 Attempts
+==========
+
+3.1 Clock tree settings (run 17)
+--------------------------------
+
+Seven settings of the tree builder were tried on the placed release 1.0
+design (a copy of commit 152b024 with the one change each) and judged at
+global route, with the release 1.0 activity on the nets that kept their
+names and the clock's own activity on new ones. None was kept.
+
+================================= ========= =========== ==================
+Setting                           Buffers   Mean clk    Clock network
+                                            latency     estimate
+================================= ========= =========== ==================
+release 1.0 (BUFx12 alone)        806       429.4 ps    20.77 mW
+BUFx4 to BUFx12 as a list         4,609     495.9 ps    more buffers, later
+list and 70 ps slew aim           4,287     467.2 ps    more buffers, later
+buffer spacing 100 um             2,708     436.1 ps    34.72 mW
+clusters of 24 sinks              903       455.5 ps    21.63 mW
+BUFx8 alone                       1,058     442.9 ps    20.42 mW
+BUFx16f alone                     2,097     not read    36.84 mW
+                                  (both
+                                  trees)
+72 ps slew aim, BUFx12            742       408.5 ps    20.46 mW, setup
+                                                        -77.1 ps after
+                                                        repair
+================================= ========= =========== ==================
+
+No setting lowered the mean latency by more than 21 ps, and smaller buffers
+only added levels.
+
+3.2 Synthesis with a power weight (run 18)
+------------------------------------------
+
+Synthesis with a weight of power and the activity of a whole full-load run
+replayed at the ports made 472 clock gates for larger sets of bits in place
+of 2,115, and the layout read 79.23 mW at full load. Its setup missed by 25.5
+ps after the ECO, at a clock gate whose enable the mc_wr_tready input drives
+and at 263 word registers of the write FIFO, so the layout was not kept. The flop clock
+activity was unchanged (38% of cycles): the weight did not find the four
+groups of section 2.
+
+3.3 RTL enables (run 19)
+------------------------
+
+The four register groups got enables of their own (specification section
+14). Each 16-bit slice of a lane accumulator loads only where the word stage
+can change it, each histogram counter only where its column is nonzero or
+the block ends, each group of four column counts only where a bin of the
+group is hit or a count must clear, and the high byte of a step value only
+on an escape, a block's first step or where a nonzero byte must clear. The
+equivalence checker proves the encode lane equal to the frozen RTL register
+by register and the histogram equal at its ports from a reset (``make
+equiv_rtl``). On the first layout with the enables of the first three groups
+and the threshold recovery of section 3.5 without the flops, the accumulators were clocked on 39% of cycles, the
+counters on 10% and the column counts on 20%, and the sequential group fell
+from 26.93 to 24.40 mW. That layout read 79.20 mW: its new placement needed
+1,035 more hold cells and more SLVT before the recovery.
+
+3.4 Scan flops at RVT before the tree (run 20)
+----------------------------------------------
+
+With the scan flops swapped to RVT at the scan swap and repair free to move
+late ones to LVT, the tree builder made 2,126 clock buffers against 883, and
+the clock network rose from 20.06 to 32.09 mW (89.32 mW at full load). The
+flops stay LVT until the tree and routing are done.
+
+3.5 Threshold recovery after routing
+------------------------------------
+
+``flow/vt_recover.tcl`` runs after the routed ECO. It swaps every gate and
+scan flop of the data paths whose slack exceeds a bound to its twin of the
+next higher threshold, times both corners again, and takes back the swaps on
+each path that ends under its floors, and those beside it: the loads of its
+nets, the drivers of its cells' other inputs and the flops on the clock
+leaves of its registers. On the release 1.0 ECO database it cut leakage at
+SS from 2.50 to 1.78 mW with gates alone (80.27 mW at full load) and to 1.39
+mW with the flops (78.87 mW), with setup at the 3 ps margin and hold at FF
+from 8.1 to 7.2 ps. Its first version keyed the swaps by the names that the
+timer gives, and the database escapes the brackets of register names, so no
+flop swap was ever taken back and setup fell to -41.4 ps. The names now come
+from the database.
+
+3.6 Clock tree spread (runs 21 and 22)
+--------------------------------------
+
+The layout of the final RTL with the recovery (run 21) read 86.92 mW, 3.7 mW
+above release 1.0, because the tree builder made 1,957 buffers. The clock
+gates of many register groups (stream reader FIFO, trailer, decoder symbols,
+lane delay stage) had their registers spread, so that 1,616 leaf buffers
+drove one to three flops each, against 744 in run 19. The placement stage
+now weighs the power of the registers' clock pins (tools/place_hook.tcl),
+which lines up the registers of each clock gate. With it (run 22) the builder
+made 606 buffers with 70 mm of clock wire against 82 mm, the clock network
+fell to 17.30 mW and hold repair needed 4,961 cells.
+
+The weight does not make the tree's size stable. The same flow on the RTL
+with the four-state fix of section 6 (the step value's enable reading the
+chosen table half only) made 2,299 buffers, and a weight of 2 gave 642
+buffers on that RTL but 2,206 on the committed one. On one placement the
+buffer count went from 3,446 to 1,042 and back to 2,450 as the sink cluster
+diameter rose from 30 to 50 and 80 um, and without the SRAM clock lead both
+placements gave about 1,060. The size of the tree therefore follows the
+placement draw, and each 100 buffers cost about 1 mW at full load. No setting
+tried makes it stable, and none was kept for that purpose.
+
+3.7 Sign-off on run 22
+----------------------
+
+The sign-off command's bench, slack, power, drop and electrical groups were
+run on run 22 (``--only``). Slack (36 of 36 items), power and drop passed.
+The standard cells in the command's per-instance power add up to 45.03 mW
+against the goal of 45.1 mW. Electrical failed::
+
+   fail slew/func/SS: 19 pins over; worst rebuffer1278/A 0.3425 ns (at most 0.32)
+
+Both drivers of those pins, rebuffer1277 and rebuffer1349, are inverters of
+the scan enable tree that the recovery had moved from SLVT to RVT. That tree
+holds a constant in func, so the flow's own slew count, made with the mode's
+case analysis, did not see the nets. The repeaters of the scan enable and
+test mode trees now keep their cells, and the count is made with the enables
+free (run 23), although the flow's count still read no violation on run 22's
+database, so the sign-off electrical group is the check that stands.
+
+4 Review
+========
+
+The plan text and the RTL change were reviewed before the layout was judged
+(Milos-ECE design review, section 2). The reader found that the recovery
+left no setup slack for the spare gates that the A1 edit adds to existing
+register outputs (PR-1), and that it moved the synchronizer stages to RVT
+(PR-2). Paths from and to the registers of the A1 edit now keep 20 ps above
+the ECO's margin, and the synchronizer stages keep their flops.
+
+5 Result
+========
+
+Run 23 is the layout of main with the RTL enables, the placement weight and
+the threshold recovery with its floors (commit e525d8c). The figures below
+come from ``make check_power``, the own checks and the flow's reports of that
+layout, beside those of release 1.0.
+
+=================================== ================ ================
+Figure                              Release 1.0      Run 23
+=================================== ================ ================
+standard cells, full load, SS       82.98 mW         74.53 mW
+  sequential                        26.93 mW         22.90 mW
+  combinational                     35.22 mW         34.32 mW
+  clock network                     20.83 mW         17.30 mW
+leakage, full load, SS              2.48 mW          1.39 mW
+idle                                6.38 mW (7.69%)  5.05 mW (6.77%)
+flop clock duty, full load          0.380            0.316
+clk buffers and clock gates         806 and 2,117    606 and 2,220
+clk latency, SS, min / mean / max   53.9 / 434.2 /   57.5 / 416.6 /
+                                    457.8 ps         448.0 ps
+skew over registers, SS             38.9 ps          53.8 ps
+port registers from the mean, SS    -23.3 to 15.9 ps -8.9 to 10.0 ps
+hold cells                          5,486            4,961
+SLVT share                          15.85%           8.18%
+cells by threshold, L / R / SL      59,536 / 45,886  33,535 / 82,389
+                                    / 19,858         / 10,321
+spare cells                         2.58%            2.57%
+utilization placed                  62.5%            62.7%
+setup, SS, flow's extraction        +9.3 ps          +2.0 ps
+hold, FF, flow's extraction         +8.1 ps          +6.6 ps
+=================================== ================ ================
+
+The abstract that ``make handoff_views`` writes for run 22 has the size, pin
+names, directions, layers and shapes of release 1.0's, which the build of
+this machine wrote from the layout that runs 11 to 16 rebuilt byte for byte
+(``make lef_compare``, 1,153 pins and 1,195 shapes on M4, M5, M8 and M9).
+``make lef_compare_bad`` shows that a copy with one pin renamed is refused.
+The netlist is proved equal to the RTL (``make equiv``), and every own check
+of ``make ci`` passes, each with its run on a faulty input.
+
+6 Open
+======
+
+Release 1.1 is not signed off, and these items stand.
+
+- The four-state run of the layout netlist (``make fourstate_netlist``)
+  fails on seeds 1 to 3: mc_wr offers a beat with unknown bits at about
+  1,646 ns. The enable of a step value's high byte reads the escape bit of
+  both table halves, and in the first block after power-on the half that has
+  not been written reads unknown, which the clock gate passes on as an
+  unknown clock. The RTL run does not show it, because an unknown enable
+  there holds the register. Reading the escape bit of the chosen half only
+  passed the RTL bench, the RTL four-state run and the module proof, and the
+  four-state run of a trial layout with it, but it was not landed, because
+  the layout of that RTL drew a tree of 2,299 buffers (section 3.6).
+- The A1 ECO script stops on the release 1.1 A0 database. The synthesized
+  request synchronizer drives no inverter, and the frame clear gate of the
+  STATUS register sits behind three inverters that repair added, where the
+  script expects one. A1's hold at FF, its layer compare and its sign-off on
+  release 1.1 are therefore not run.
+- The size of the clock tree follows the placement draw (606 to 2,299
+  buffers), and the power targets are met with 0.17 mW and 0.07 mW to spare
+  on this draw. A tree whose structure the flow sets (a trunk from the clock
+  pin to the centre of the die and leaf clusters built from the clock gates'
+  positions) is the next attempt.
+- The flow's slew count did not see the 19 pins of run 22 that sign-off
+  found, so the sign-off electrical group is the check of slews.
+- The whole sign-off run of release 1.1 with the release bars, and the
+  record of its figures, are not done.
