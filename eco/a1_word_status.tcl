@@ -45,11 +45,11 @@ set core_reset   [eco_nearest_copy [eco_complement $core_reset_n] $near_source]
 # Take edge of the status sink and the READY copy
 set request_sync_n [eco_net_of [eco_inst {u_control.u_status_sink.u_request_sync.stage2$_DFF_P_}] QN]
 set acknowledge_n  [eco_net_of [eco_inst {u_control.u_status_sink.acknowledge$_DFF_P_}] QN]
-set request_sync   [eco_complement $request_sync_n]
 set ready_n        [eco_net_of [eco_inst {u_control.u_status_sink.ready$_DFFE_PP_}] QN]
 
 # The frame clear of STATUS bit 0 is write, reg_wdata[0] and the STATUS
-# address select in one gate, behind an inverter at the sticky flop
+# address select in one gate, behind an odd number of inverters at the
+# sticky flop. Repair can put repeaters on each of its inputs.
 set frame_flop  [eco_inst {u_control.u_reg_file.frame_sticky[0]$_DFF_P_}]
 set wdata_0     [eco_port_net {reg_wdata[0]}]
 set reg_we      [eco_port_net reg_we]
@@ -58,22 +58,21 @@ foreach iterm [[eco_driver [eco_net_of $frame_flop D]] getITerms] {
   if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
     continue
   }
-  set inverter [eco_driver [$iterm getNet]]
-  if {[eco_is_inverter $inverter]} {
-    set candidate [eco_driver [eco_net_of $inverter A]]
-    if {![catch {eco_pin_on $candidate $wdata_0}]} {
-      set clear_gate $candidate
-    }
+  lassign [eco_source [$iterm getNet]] source inversions
+  if {$inversions % 2 == 1 && ![catch {eco_driver $source} candidate]
+      && ![catch {eco_true_input $candidate $wdata_0}]} {
+    set clear_gate $candidate
   }
 }
 if {$clear_gate eq {}} {
   error "no frame clear gate at [$frame_flop getName]"
 }
+set wdata_pin [eco_true_input $clear_gate $wdata_0]
 set write {}
 set status_select {}
 foreach iterm [$clear_gate getITerms] {
   set net [$iterm getNet]
-  if {![$iterm isInputSignal] || [$net getName] eq [$wdata_0 getName]} {
+  if {![$iterm isInputSignal] || $iterm eq $wdata_pin} {
     continue
   }
   if {[eco_reaches $net $reg_we 4]} {
@@ -167,7 +166,15 @@ eco_connect $held_flop D $pending
 # WORD_ERR (reg_clk)
 # ----------------------------------------------------------------------------
 
-set take_n [status_gate NAND2x1_ASAP7_75t_L $near_port take_n [list A $request_sync B $acknowledge_n]]
+# take_n is low while the request is seen and not yet acknowledged. Where
+# the layout holds the synchronized request in one polarity only, the gate
+# takes the acknowledge in true polarity instead.
+if {[catch {eco_complement $request_sync_n} request_sync]} {
+  set acknowledge [eco_complement $acknowledge_n]
+  set take_n [status_gate OR2x2_ASAP7_75t_L $near_port take_n [list A $request_sync_n B $acknowledge]]
+} else {
+  set take_n [status_gate NAND2x1_ASAP7_75t_L $near_port take_n [list A $request_sync B $acknowledge_n]]
+}
 
 set data_select [status_gate NAND2x1_ASAP7_75t_L $near_port data_select [list A $status_select B $wdata_2]]
 set clear       [status_gate NOR2x1_ASAP7_75t_L  $near_port clear       [list A $data_select B [eco_complement $write]]]

@@ -91,6 +91,40 @@ proc eco_is_inverter {inst} {
   return [string match INV* [[$inst getMaster] getName]]
 }
 
+# The net behind the repeaters that drive net, and the number of inversions
+# on the way, since repair can put inverter pairs and buffers on a net
+proc eco_source {net} {
+  set inversions 0
+  while {1} {
+    if {[catch {eco_driver $net} driver] || [string match spare_* [$driver getName]]} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      break
+    }
+    set net [eco_net_of $driver A]
+  }
+  return [list $net $inversions]
+}
+
+# The input pin of inst whose net carries net in true polarity, through any
+# repeaters
+proc eco_true_input {inst net} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [eco_source [$iterm getNet]] source inversions
+    if {[$source getName] eq [$net getName] && $inversions % 2 == 0} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no input from [$net getName]"
+}
+
 # The complement of net, from an inverter that it already drives
 proc eco_inverse {net} {
   foreach iterm [eco_inputs $net] {
