@@ -215,9 +215,9 @@ set vt_slack_bounds  {60 30 15 8 4}
 set vt_kept_cells    {*sync.stage*}
 
 # The metal-only A1 edit loads these registers' outputs with spare gates and
-# puts gates ahead of some of them, where no cell may change. Paths from and
-# to them keep this much setup slack above the ECO's margin through the
-# recovery, which covers one more gate input and its wire.
+# their wires, and puts gates ahead of some of them, where no cell may
+# change. They keep their cells through the recovery, and paths from and to
+# them keep this much setup slack above the ECO's margin.
 set respin_registers {
   u_wr.u_builder.size* u_wr.u_builder.build_coded*
   u_rd.u_control.evt_coded* u_rd.u_control.words_taken* u_rd.u_control.words_header*

@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set kept 0
-  foreach pattern $vt_kept_cells {
+  foreach pattern [concat $vt_kept_cells $respin_registers] {
     if {[string match $pattern [$inst getName]]} {
       set kept 1
     }
