@@ -217,19 +217,24 @@ set vt_kept_cells    {*sync.stage*}
 # The metal-only A1 edit loads these registers' outputs with spare gates and
 # their wires, and puts gates ahead of some of them, where no cell may
 # change. They keep their cells through the recovery, and paths from and to
-# them keep this much setup slack above the ECO's margin.
+# them keep this much setup slack above the ECO's margin. On the release 1.1
+# database the edit's wire to a spare took 60 ps from the evt_coded path.
 set respin_registers {
   u_wr.u_builder.size* u_wr.u_builder.build_coded*
   u_rd.u_control.evt_coded* u_rd.u_control.words_taken* u_rd.u_control.words_header*
   u_core_reset.logic_reset* u_control.u_status_source.held_frame*
   u_control.u_status_sink.* u_control.u_reg_access.reg_rdata* u_control.u_reg_file.*
 }
-set respin_setup_reserve 20
+set respin_setup_reserve 70
 
 # Port paths keep this much above the ECO's margin, because sign-off times
 # each corner alone and can choose another reference register for the
 # budgets than the flow, whose sessions hold both corners
 set port_setup_reserve   10
+
+# Floors may be missed by this much in ps, which swapped cells' pin loads on
+# paths that hold none of them can take
+set floor_tolerance      0.5
 set filler_cells     {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
