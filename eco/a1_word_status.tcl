@@ -144,13 +144,15 @@ set clear_pending [status_gate OR2x2_ASAP7_75t_L $near_source clear_pending [lis
 
 # The spare flops keep their QN net, which also feeds the next flop of
 # their scan chain
-set pending_flop [eco_take_spare SDFHx1_ASAP7_75t_L $near_counts *_flop_clk]
+set pending_flop [eco_take_spare SDFHx1_ASAP7_75t_L [eco_center $evt_coded_flop] *_flop_clk]
 set pending_n    [eco_net_of $pending_flop QN]
 eco_holds $pending_flop u_control.u_status_source.words_pending
 eco_touch $pending_n
 
-# D = (pending & ~clear) | (evt_coded & any difference)
-set pending_next [status_gate OAI22x1_ASAP7_75t_L $near_counts pending_next \
+# D = (pending & ~clear) | (evt_coded & any difference). The gate and the
+# pending flop stand beside evt_coded, whose other loads are late paths of
+# A0, so that the edit adds little wire to them.
+set pending_next [status_gate OAI22x1_ASAP7_75t_L [eco_center $evt_coded_flop] pending_next \
   [list A1 $pending_n A2 $clear_pending B1 $evt_coded_n B2 $none]]
 eco_connect $pending_flop D $pending_next
 
