@@ -667,12 +667,13 @@ that each take the cells whose setup slack exceeds a bound (60, 30, 15, 8 and
 4 ps), and takes back every swap on or beside a path that ends under its
 floors: the ECO's margins of 3 ps setup at SS and 2 ps hold at both corners,
 or the start where that was less, 10 ps above the setup margin on the port
-paths, and 20 ps above it on paths from and to the registers that the A1
-edit loads (section 15). A pass that still leaves a path under its floors is
-taken back whole. The clock network, the synchronizer stages, the repeaters
-of the scan enable and test mode trees, the spare cells, the port buffers
-and the ties keep their cells, and no wire changes, because the footprints
-are equal. SLVT is kept to at most 25% of instances.
+paths, and 70 ps above it on paths from and to the registers that the A1
+edit loads (section 15). A pass that still leaves a path more than 0.5 ps
+under its floors is taken back whole. The clock network, the synchronizer
+stages, the repeaters of the scan enable and test mode trees, the registers
+of the A1 edit, the spare cells, the port buffers and the ties keep their
+cells, and no wire changes, because the footprints are equal. SLVT is kept
+to at most 25% of instances.
 
 Scan is full. One chain covers the reg_clk domain and 16 balanced chains cover
 clk, so no chain mixes clocks, and no chain ends on a synchronizer's first

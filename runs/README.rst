@@ -267,3 +267,33 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router violations
      - 606 clk buffers, 74.53 mW at full load, electrical failed on 19 pins
      - power_recovery.rst
+   * - 23
+     - GDS, scan enable repeaters kept; A1 edit and A1 sign-off slack group
+     - routed, own checks, a1_layout, signoff --only slack (A1)
+     - +2.0 (flow, SS); A1 -39.3 (sign-off)
+     - 0
+     - +6.6 FF (flow); A1 +6.2 FF (sign-off)
+     - 2 tracks at global route
+     - 0 router violations
+     - 74.53 mW at full load, A1 missed on evt_coded to gate_enable
+     - power_recovery.rst
+   * - 24
+     - GDS, A1 registers keep their cells
+     - routed, a1_layout
+     - +2.0 (flow, SS); A1 -47.4 (flow)
+     - 0
+     - +6.6 FF (flow)
+     - 2 tracks at global route
+     - 0 router violations
+     - A1 still missed on the evt_coded path
+     - power_recovery.rst
+   * - 25
+     - GDS, whole sign-off run of A0, SIGNOFF PASS with the record renewed; A1 edit and A1 sign-off slack group
+     - routed, own checks, equiv, signoff --record; a1_layout, signoff --only slack (A1)
+     - +3.5 (sign-off, SS, A0 and A1)
+     - 0
+     - +18.6 SS, +6.2 FF (sign-off, A0 and A1)
+     - 2 tracks at global route
+     - 0 router, 0 deck
+     - 74.53 mW at full load, 45.03 mW in sign-off's power, cell area 21,530
+     - power_recovery.rst

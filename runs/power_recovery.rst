@@ -206,6 +206,35 @@ test mode trees now keep their cells, and the count is made with the enables
 free (run 23), although the flow's count still read no violation on run 22's
 database, so the sign-off electrical group is the check that stands.
 
+3.8 The A1 replay (runs 23 to 25)
+--------------------------------
+
+Run 23 kept the repeaters of the scan enable trees. The A1 edit then stopped
+on its database, because synthesis and repair had changed what the edit
+looks for: the synchronized status request drove no inverter, and the frame
+clear gate of STATUS sat behind an inverter chain that repair had added. The
+edit now finds that gate and its reg_wdata[0] input through repeaters, and
+takes the acknowledge in true polarity where the request has no complement,
+with the same 14 and 30 spare gates. The sign-off slack group of A1 then
+failed::
+
+   fail setup/func/SS: -0.039254 ns (at least 0), u_rd.u_control.evt_coded$_DFF_P_/QN
+   to u_rd.u_wake.gate_enable$_DFF_P_/D; 2 of 61232 endpoints miss
+
+The edit's wire from evt_coded to its spare OAI22 near the word counts put
+14.8 fF on a flop that the recovery had moved to RVT, and its clock-to-output
+grew to 183.7 ps. In run 24 the registers of the A1 edit kept their cells,
+and the path still missed by 47.4 ps on the flow's own extraction, since
+A0 held only 33 ps on it. Run 25 keeps 70 ps above the ECO margin on paths
+from and to those registers, or their start where that was less, and the
+edit takes the spares for that gate and for the pending flop beside
+evt_coded. With the gate alone moved, a new path of the edit from the core
+reset to the pending flop missed by 46.9 ps, and with both moved the sign-off
+slack group of the A1 layout passed, at +3.5 ps of setup at SS and +6.2 ps
+of hold at FF, against +0.9 ps of hold in release 1.0. The layer compare
+found no difference below V1, its run on a moved cell found 14, and the edit
+used 14 and 30 spare gates and three spare flops, as in release 1.0.
+
 4 Review
 ========
 
@@ -219,20 +248,20 @@ the ECO's margin, and the synchronizer stages keep their flops.
 5 Result
 ========
 
-Run 23 is the layout of main with the RTL enables, the placement weight and
-the threshold recovery with its floors (commit e525d8c). The figures below
-come from ``make check_power``, the own checks and the flow's reports of that
+Run 25 is the layout of main with the RTL enables, the placement weight and
+the threshold recovery with its floors and kept cells. The figures below come
+from ``make check_power``, the own checks and the flow's reports of that
 layout, beside those of release 1.0.
 
 =================================== ================ ================
-Figure                              Release 1.0      Run 23
+Figure                              Release 1.0      Run 25
 =================================== ================ ================
 standard cells, full load, SS       82.98 mW         74.53 mW
-  sequential                        26.93 mW         22.90 mW
+  sequential                        26.93 mW         22.91 mW
   combinational                     35.22 mW         34.32 mW
   clock network                     20.83 mW         17.30 mW
-leakage, full load, SS              2.48 mW          1.39 mW
-idle                                6.38 mW (7.69%)  5.05 mW (6.77%)
+leakage, full load, SS              2.48 mW          1.40 mW
+idle                                6.38 mW (7.69%)  5.05 mW (6.78%)
 flop clock duty, full load          0.380            0.316
 clk buffers and clock gates         806 and 2,117    606 and 2,220
 clk latency, SS, min / mean / max   53.9 / 434.2 /   57.5 / 416.6 /
@@ -240,14 +269,48 @@ clk latency, SS, min / mean / max   53.9 / 434.2 /   57.5 / 416.6 /
 skew over registers, SS             38.9 ps          53.8 ps
 port registers from the mean, SS    -23.3 to 15.9 ps -8.9 to 10.0 ps
 hold cells                          5,486            4,961
-SLVT share                          15.85%           8.18%
-cells by threshold, L / R / SL      59,536 / 45,886  33,535 / 82,389
-                                    / 19,858         / 10,321
+SLVT share                          15.85%           8.17%
+cells by threshold, L / R / SL      59,536 / 45,886  33,722 / 82,203
+                                    / 19,858         / 10,320
 spare cells                         2.58%            2.57%
 utilization placed                  62.5%            62.7%
 setup, SS, flow's extraction        +9.3 ps          +2.0 ps
 hold, FF, flow's extraction         +8.1 ps          +6.6 ps
 =================================== ================ ================
+
+The whole sign-off run of run 25, with the record renewed (``signoff run
+signoff/milos_ece.toml -j 8 --record``), gave SIGNOFF PASS with 28 groups
+passing, the goal of standard-cell power among them. Its figures beside
+release 1.0's (run 16) are these.
+
+=================================== ================ ================
+Figure                              Release 1.0      Run 25
+=================================== ================ ================
+power_mw                            299.17 mW        294.02 mW
+macro_power_mw                      249.02 mW        248.99 mW
+standard cells (goal at most 45.1)  50.15 mW         45.03 mW
+  clock / combinational /           13.89 / 19.93 /  11.89 / 19.13 /
+  sequential                        16.33 mW         14.01 mW
+setup, func, SS                     +20.6 ps         +3.5 ps
+hold, func, SS and FF               +25.5, +7.6 ps   +18.6, +6.2 ps
+setup, shift, SS                    +512.8 ps        +479.6 ps
+port registers from the mean        23.8 ps          10.9 ps
+clock slew at registers, TT         44.5 ps          42.9 ps
+clock_latency_ns, clock_skew_ns     0.391, 0.049     0.380, 0.045
+static drop                         2.66%            2.64%
+cell area                           21,449 um2       21,530 um2
+=================================== ================ ================
+
+The run's group lines::
+
+   PASS  lock, size, structure, bench, placement, design, coverage, crossings,
+         equiv, grid, lvs, rtl, macros, power, electrical, parasitics, slack,
+         corners, gatesim, ir, drc, mutants, exceptions, clocks, constrained,
+         sdc, routing, goals
+   N/A   rebuilt, frozen, antenna, levels, faults, record (38 figures written)
+   SIGNOFF PASS milos_ece: 28 passed
+
+The mutant check passed with survivors 22, 92, 93 and 99.
 
 The abstract that ``make handoff_views`` writes for run 22 has the size, pin
 names, directions, layers and shapes of release 1.0's, which the build of
@@ -272,11 +335,13 @@ Release 1.1 is not signed off, and these items stand.
   passed the RTL bench, the RTL four-state run and the module proof, and the
   four-state run of a trial layout with it, but it was not landed, because
   the layout of that RTL drew a tree of 2,299 buffers (section 3.6).
-- The A1 ECO script stops on the release 1.1 A0 database. The synthesized
-  request synchronizer drives no inverter, and the frame clear gate of the
-  STATUS register sits behind three inverters that repair added, where the
-  script expects one. A1's hold at FF, its layer compare and its sign-off on
-  release 1.1 are therefore not run.
+- A1 of release 1.1 passed its layer compare and the sign-off slack group,
+  but its whole sign-off run, the proof of its netlist and its bench on the
+  patched RTL were not run.
+- Mutant 99 survives the whole run of run 25: inverting a bin compare in the
+  histogram's group load changes only the cycles in which column counts are
+  clocked, never their values, so no test at the ports can see it. A check
+  of the clock enables themselves would kill it, and none was written yet.
 - The size of the clock tree follows the placement draw (606 to 2,299
   buffers), and the power targets are met with 0.17 mW and 0.07 mW to spare
   on this draw. A tree whose structure the flow sets (a trunk from the clock
@@ -284,5 +349,7 @@ Release 1.1 is not signed off, and these items stand.
   positions) is the next attempt.
 - The flow's slew count did not see the 19 pins of run 22 that sign-off
   found, so the sign-off electrical group is the check of slews.
-- The whole sign-off run of release 1.1 with the release bars, and the
-  record of its figures, are not done.
+- The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a
+  clean checkout, A0 and A1) is not done. A0's setup at SS is +3.5 ps at
+  sign-off, against +20.6 ps in release 1.0, because the recovery spends the
+  slack down to the ECO's margins.
