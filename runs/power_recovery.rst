@@ -12,7 +12,7 @@ Its targets are at most 74.7 mW at full load on the released workload (10%
 below 82.98 mW), leakage at SS 30% below release 1.0's, and at most 45.1 mW
 of standard cells in the sign-off command's own power figure (90% of 50.15
 mW). Power was first broken down on the release 1.0 layout, and each change
-below was judged on its own layout run. Runs 17 to 22 of the run table are
+below was judged on its own layout run. Runs 17 to 25 of the run table are
 these runs.
 
 1 Baseline
