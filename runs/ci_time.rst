@@ -109,6 +109,11 @@ tiles (1,437 s, against 1,408 s in the run alone of section 3). The CI run of
 the landing of the same commit, with nothing else on the machine, passed in
 1,954 s (32:34).
 
+A run of .ci/run on a clean clone of commit 0e5c1c6, which adds the
+threshold recovery stage to the flow, passed in 29:58 alone on the machine,
+with a routing check of 1,380 s, and built the same final DEF, byte for
+byte, as the build of run 25.
+
 6 Open
 ======
 

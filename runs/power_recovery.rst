@@ -310,7 +310,10 @@ The run's group lines::
    N/A   rebuilt, frozen, antenna, levels, faults, record (38 figures written)
    SIGNOFF PASS milos_ece: 28 passed
 
-The mutant check passed with survivors 22, 92, 93 and 99.
+The mutant check passed with survivors 22, 92, 93 and 99. A run of .ci/run
+on a clean clone of commit 0e5c1c6, with an empty HOME, rebuilt the same
+final DEF byte for byte, passed every own check with the new power limits
+and passed in 29:58.
 
 The abstract that ``make handoff_views`` writes for run 22 has the size, pin
 names, directions, layers and shapes of release 1.0's, which the build of
