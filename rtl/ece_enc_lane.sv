@@ -142,13 +142,14 @@ module ece_enc_lane (
 
   // The high byte of a value is zero unless its entry escapes, so it is
   // loaded only where an escape comes or a nonzero byte must clear, which
-  // saves its clock on most symbols. Both halves' escapes open it, because
-  // the half select arrives late, and so does a block's first step, which
-  // gives the byte a known value before any compare reads it.
+  // saves its clock on most symbols. A block's first step loads it too, so
+  // the byte is known before any compare reads it. The escape bit comes from
+  // the chosen half only, because the other half may not be written yet.
+  logic step_escape;
   logic step_high_load;
 
-  assign step_high_load = load_step && (step_first || entry_lower[12] || entry_upper[12]
-                                        || step_value[15:8] != 8'd0);
+  assign step_escape    = step_half ? entry_upper[12] : entry_lower[12];
+  assign step_high_load = load_step && (step_first || step_escape || step_value[15:8] != 8'd0);
 
   always_ff @(posedge clk) begin
     if (step_high_load) begin
