@@ -253,8 +253,12 @@ set fast_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The tree's skew bound is 45 ps. At 30 ps the built tree stopped at 31.3 ps
+# on every placement, and on some the builder drove each small clock gate's
+# registers through its own buffers, with 2,100 to 2,400 buffers against
+# 600 to 800. The port registers are held to 34 ps at sign-off on their own.
 set clock_buffer    BUFx12_ASAP7_75t_L
-set clock_max_skew  30
+set clock_max_skew  45
 set clock_max_slew  60
 
 # Hold after the tree is repaired with estimated wires. In run 8 the fast
