@@ -32,7 +32,7 @@ EQUIV_REMOVED := scan_out
 EQUIV_FAULT        ?= reg_req reg_we
 EQUIV_FAULT_OPTION ?= --move-input
 
-.PHONY: equiv equiv_bad equiv_rtl equiv_rtl_bad
+.PHONY: equiv equiv_bad equiv_rtl equiv_rtl_bad equiv_survivors equiv_survivors_bad
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -186,3 +186,24 @@ equiv_rtl:
 equiv_rtl_bad:
 	@$(EQUIV_MODULE_PROOF) $(EQUIV_FAULT_MODULE) $(EQUIV_FROZEN) \
 	  $(EQUIV_RTL_DIR)/$(EQUIV_FAULT_MODULE) "$(EQUIV_RTL_FAULT)"
+
+# A surviving mutant that changes only when the histogram's column counts are
+# clocked (a bin compare of the group load inverted) is proved to leave the
+# module equal to the frozen RTL, so no test at the ports can catch it. The
+# same proof must fail on a mutant that drops the nonzero-column term.
+EQUIV_SURVIVOR_MODULE := ece_wr_histogram
+EQUIV_SURVIVOR_EDIT   := s/busy_group |= beat_bins\[6 \* i +: 6\] == 6'(b);/busy_group |= beat_bins[6 * i +: 6] != 6'(b);/
+EQUIV_SURVIVOR_FAULT  := s/busy_group |= column\[b\] != 5'd0;/busy_group |= 1'b0;/
+
+equiv_survivors:
+	@EDIT=mutant RESET_PORT=$(EQUIV_RESET_$(EQUIV_SURVIVOR_MODULE)) $(EQUIV_MODULE_PROOF) $(EQUIV_SURVIVOR_MODULE) \
+	  $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/survivor "$(EQUIV_SURVIVOR_EDIT)"
+
+equiv_survivors_bad:
+	@if EDIT=mutant RESET_PORT=$(EQUIV_RESET_$(EQUIV_SURVIVOR_MODULE)) $(EQUIV_MODULE_PROOF) $(EQUIV_SURVIVOR_MODULE) \
+	    $(EQUIV_FROZEN) $(EQUIV_RTL_DIR)/survivor_bad "$(EQUIV_SURVIVOR_FAULT)"; then \
+	  echo "equiv_survivors_bad: a mutant that changes the counts was proved equal"; exit 1; \
+	fi
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_RTL_DIR)/survivor_bad/$(EQUIV_SURVIVOR_MODULE)_fault.log \
+	  || { echo "equiv_survivors_bad: the proof gave no counterexample"; exit 1; }
+	@echo "equiv_survivors_bad: a mutant that changes the counts was refused"

@@ -106,12 +106,15 @@ status=0
 $EQUIV --config "${name}.yaml" > "${name}.log" 2>&1 || status=$?
 grep -h "Verdict" "${name}.log" || echo "no verdict in $dir/${name}.log"
 
-if [ -z "$fault" ]; then
+# An edit is a fault that the proof must find, or with EDIT=mutant a change
+# that must leave the module equal
+edit=${EDIT:-fault}
+if [ -z "$fault" ] || [ "$edit" = "mutant" ]; then
   if [ "$status" -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" "${name}.log"; then
-    echo "equiv_rtl: ${module} not proved equal to its RTL at ${commit} (exit $status)"
+    echo "equiv_rtl: ${module}${fault:+ with the edit '$fault'} not proved equal to its RTL at ${commit} (exit $status)"
     exit 1
   fi
-  echo "equiv_rtl: ${module} equals its RTL at ${commit}"
+  echo "equiv_rtl: ${module}${fault:+ with the edit '$fault'} equals its RTL at ${commit}"
 else
   if [ "$status" -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT (exit 1)" "${name}.log"; then
     echo "equiv_rtl_bad: the fault in ${module} was not found (exit $status)"
