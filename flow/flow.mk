@@ -98,6 +98,20 @@ check_floorplan_bad: $(FLOW_RESULTS)/6_detail_place.odb flow/tests/bad_floorplan
 
 placed: detail_place layout_timing layout_picture check_floorplan
 
+# A clock tree on a placed database with other options of the tree builder,
+# for the records of the tree's size; the database is not changed
+TRIAL_RESULTS ?= $(FLOW_RESULTS)
+TRIAL_STAGE   ?= 6_detail_place
+TRIAL_OPTIONS ?=
+
+.PHONY: cts_trial
+cts_trial: flow/cts_trial.tcl
+	mkdir -p $(TRIAL_RESULTS)/logs
+	FLOW_RESULTS=$(TRIAL_RESULTS) FLOW_TRIAL_STAGE=$(TRIAL_STAGE) FLOW_TRIAL_OPTIONS="$(TRIAL_OPTIONS)" \
+	  $(LAYOUT) flow/cts_trial.tcl > $(TRIAL_RESULTS)/logs/cts_trial.log 2>&1 \
+	  || { tail -n 30 $(TRIAL_RESULTS)/logs/cts_trial.log; exit 1; }
+	grep -A 12 "^trial" $(TRIAL_RESULTS)/logs/cts_trial.log
+
 # Hold cells of a stage sorted by cause, by default those of the routed ECO
 HOLD_DB ?= $(FLOW_RESULTS)/10_eco.odb
 
