@@ -118,12 +118,13 @@ ci:
 # ----------------------------------------------------------------------------
 
 # From a clean checkout: synthesis, layout to GDS, the views for integration,
-# the own checks, the four-state reset run of the final netlist and the whole
-# sign-off run of both steppings. SIGNOFF_FLAGS=--record renews their rows of
-# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
+# the own checks, the four-state reset run of the final netlist, the proof of
+# the surviving mutant and the whole sign-off run of both steppings.
+# SIGNOFF_FLAGS=--record renews their rows of runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: synth routed handoff
-	$(MAKE) -j 4 own_checks equiv fourstate_netlist fourstate_netlist_bad
+	$(MAKE) -j 4 own_checks equiv fourstate_netlist fourstate_netlist_bad equiv_survivors equiv_survivors_bad
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) signoff_a1
