@@ -45,3 +45,31 @@ puts [format "trial %-30s clock buffers %5d" "{$options}" [dict get $cells $cloc
 dict for {master count} $cells {
   puts [format "  %-28s %6d" $master $count]
 }
+
+# Buffers below the clock gates, and the gates that drive buffers
+proc buffers_below {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::clock_buffer} {
+      incr count [expr {1 + [buffers_below [[$inst findITerm Y] getNet]]}]
+    }
+  }
+  return $count
+}
+set below 0
+set buffered_gates 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set count [buffers_below [[$inst findITerm GCLK] getNet]]
+  incr below $count
+  if {$count > 0} {
+    incr buffered_gates
+  }
+}
+puts [format "  %-28s %6d below %d of %d clock gates" "buffers below gates" $below $buffered_gates $gates]
+
