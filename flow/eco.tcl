@@ -39,7 +39,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_sdc $sdc_file
-repair_timing -setup -setup_margin $eco_setup_margin
+
+# Setup is repaired to the port paths' reserve above the ECO's margin, since
+# sign-off can choose another reference register for the budgets. In run 26,
+# 68 of the 77 endpoints under it were on port paths, and the recovery takes
+# the other paths back down to the margin.
+repair_timing -setup -setup_margin [expr {$eco_setup_margin + $port_setup_reserve}]
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -216,16 +216,20 @@ set vt_kept_cells    {*sync.stage*}
 
 # The metal-only A1 edit loads these registers' outputs with spare gates and
 # their wires, and puts gates ahead of some of them, where no cell may
-# change. They keep their cells through the recovery, and paths from and to
-# them keep this much setup slack above the ECO's margin. On the release 1.1
-# database the edit's wire to a spare took 60 ps from the evt_coded path.
+# change. They keep their cells through the recovery, and each path from and
+# to them keeps this much setup slack above the ECO's margin, or its start
+# where that was less. The edit also reads the load enable of the held status
+# data, so the paths to that clock gate keep the same. On the release 1.1
+# database the edit's clear gate, its wire and the pending bit's gate took
+# 91 ps after that enable.
 set respin_registers {
   u_wr.u_builder.size* u_wr.u_builder.build_coded*
   u_rd.u_control.evt_coded* u_rd.u_control.words_taken* u_rd.u_control.words_header*
   u_core_reset.logic_reset* u_control.u_status_source.held_frame*
   u_control.u_status_sink.* u_control.u_reg_access.reg_rdata* u_control.u_reg_file.*
 }
-set respin_setup_reserve 70
+set respin_enable_registers {u_control.u_status_source.held_frame*}
+set respin_setup_reserve    100
 
 # Port paths keep this much above the ECO's margin, because sign-off times
 # each corner alone and can choose another reference register for the

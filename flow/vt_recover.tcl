@@ -190,32 +190,69 @@ proc worst_hold {} {
 set margin     [expr {min($eco_setup_margin, [worst_setup])}]
 set hold_floor [expr {min($eco_hold_margin, [worst_hold])}]
 
-# Paths from and to the registers of the A1 edit keep their reserve, and
-# the port paths theirs, since the reference register of the budgets can
-# move with the recovery
+# Paths from and to the registers of the A1 edit, and to the clock gates of
+# the registers whose load enable it reads, keep their reserve above the ECO's
+# margin, each path its own start where that was less. The port paths keep
+# theirs, since the reference register of the budgets can move with the
+# recovery.
 set respin_cells [get_cells -quiet $respin_registers]
 if {![llength $respin_cells]} {
   error "no register of the A1 edit in the layout"
+}
+foreach register [get_cells -quiet $respin_enable_registers] {
+  foreach clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+      lappend respin_cells [$driver instance]
+    }
+  }
+}
+if {[llength $respin_cells] == [llength [get_cells -quiet $respin_registers]]} {
+  error "no clock gate of the registers whose load enable the A1 edit reads"
 }
 proc side_worst {side objects} {
   set path [lindex [find_timing_paths -path_delay max $side $objects -group_path_count 1 -sort_by_slack] 0]
   return [expr {$path eq {} ? 1e9 : [get_property $path slack]}]
 }
-proc respin_worst {cells} {
-  return [expr {min([side_worst -from $cells], [side_worst -to $cells])}]
-}
 proc port_worst {} {
   return [expr {min([side_worst -from [all_inputs -no_clocks]], [side_worst -to [all_outputs]])}]
 }
-set respin_floor [expr {min($eco_setup_margin + $respin_setup_reserve, [respin_worst $respin_cells])}]
-set port_floor   [expr {min($eco_setup_margin + $port_setup_reserve, [port_worst])}]
-puts $report [format "%-26s %8.1f ps setup, %.1f ps hold, %.1f ps at the A1 registers, %.1f ps at the ports" \
-  "floors" $margin $hold_floor $respin_floor $port_floor]
+proc respin_paths {} {
+  return [concat \
+    [find_timing_paths -path_delay max -from $::respin_cells -slack_max $::respin_full -group_path_count 5000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay max -to $::respin_cells -slack_max $::respin_full -group_path_count 5000 -endpoint_path_count 1]]
+}
+proc path_key {path} {
+  return "[get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+}
+set respin_full  [expr {$eco_setup_margin + $respin_setup_reserve}]
+set respin_start [dict create]
+foreach path [respin_paths] {
+  dict set respin_start [path_key $path] [get_property $path slack]
+}
+proc respin_late {tolerance} {
+  set late {}
+  foreach path [respin_paths] {
+    set key [path_key $path]
+    set floor $::respin_full
+    if {[dict exists $::respin_start $key]} {
+      set floor [expr {min($floor, [dict get $::respin_start $key])}]
+    }
+    if {[get_property $path slack] < $floor - $tolerance} {
+      lappend late $path
+    }
+  }
+  return $late
+}
+set port_floor [expr {min($eco_setup_margin + $port_setup_reserve, [port_worst])}]
+puts $report [format "%-26s %8.1f ps setup, %.1f ps hold, %.1f ps at the ports" \
+  "floors" $margin $hold_floor $port_floor]
+puts $report [format "%-26s %8.1f ps, %d paths under it at the start, down to %.1f ps" \
+  "A1 edit's paths" $respin_full [dict size $respin_start] \
+  [tcl::mathfunc::min $respin_full {*}[dict values $respin_start]]]
 
 proc under_floors {tolerance} {
   return [expr {[worst_setup] < $::margin - $tolerance || [worst_hold] < $::hold_floor - $tolerance
-                || [respin_worst $::respin_cells] < $::respin_floor - $tolerance
-                || [port_worst] < $::port_floor - $tolerance}]
+                || [llength [respin_late $tolerance]] || [port_worst] < $::port_floor - $tolerance}]
 }
 foreach bound $vt_slack_bounds {
   set chosen {}
@@ -236,8 +273,7 @@ foreach bound $vt_slack_bounds {
     set late [concat \
       [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] \
       [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 2000 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay max -from $respin_cells -slack_max $respin_floor -group_path_count 500 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay max -to $respin_cells -slack_max $respin_floor -group_path_count 500 -endpoint_path_count 1] \
+      [respin_late 0] \
       [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -slack_max $port_floor -group_path_count 1000 -endpoint_path_count 1] \
       [find_timing_paths -path_delay max -to [all_outputs] -slack_max $port_floor -group_path_count 1000 -endpoint_path_count 1]]
     if {![llength $late]} {
