@@ -210,6 +210,12 @@ set eco_hold_margin  2
 # taking the cells whose slack exceeds its bound in ps
 set vt_slack_bounds  {60 30 15 8 4}
 
+# The recovery keeps every path this much above the ECO's setup margin, or at
+# its start where that was less. Sign-off's parasitics made a path of run 28
+# 5.5 ps slower than the flow's extraction, and it failed by 2.5 ps from the
+# 3 ps margin.
+set vt_setup_reserve 6
+
 # Synchronizer stages keep their LVT flops, whose faster resolution the
 # crossings were planned with
 set vt_kept_cells    {*sync.stage*}

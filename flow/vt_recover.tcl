@@ -181,13 +181,13 @@ lassign [electrical_counts] slew_before cap_before
 
 # Each pass swaps the cells whose slack exceeds its bound, then takes back
 # the swaps on every path that ends under the margin, until none is left.
-# Setup and hold may not fall below the ECO's margins, nor below their start
-# where that was less
+# Setup may not fall below the ECO's margin and the recovery's reserve, and
+# hold below the ECO's margin, nor either below its start where that was less
 proc worst_hold {} {
   set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
   return [expr {$path eq {} ? 1e9 : [get_property $path slack]}]
 }
-set margin     [expr {min($eco_setup_margin, [worst_setup])}]
+set margin     [expr {min($eco_setup_margin + $vt_setup_reserve, [worst_setup])}]
 set hold_floor [expr {min($eco_hold_margin, [worst_hold])}]
 
 # Paths from and to the registers of the A1 edit, and to the clock gates of
