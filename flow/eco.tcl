@@ -40,31 +40,21 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_sdc $sdc_file
 
-# Hold repair before routing put more delay on some port paths than the
-# routed clock needs, and that delay costs their setup. On each port path
-# under its setup reserve, the hold buffers are taken out one by one while
-# the worst hold path through each keeps the hold margin at the fast corner
-# without its delay, with the scan enables free.
-set port_margin [expr {$eco_setup_margin + $port_setup_reserve}]
-set short_port_paths [concat \
-  [find_timing_paths -path_delay max -scene slow -from [all_inputs -no_clocks] -slack_max $port_margin \
-     -group_path_count 1000 -endpoint_path_count 1] \
-  [find_timing_paths -path_delay max -scene slow -to [all_outputs] -slack_max $port_margin \
-     -group_path_count 1000 -endpoint_path_count 1]]
-set hold_buffers {}
-foreach path $short_port_paths {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"
-        && [string match hold* [get_full_name [$pin instance]]]} {
-      lappend hold_buffers [get_full_name [$pin instance]]
-    }
-  }
-}
+# Hold repair before routing put more delay on most paths than the routed
+# clock needs, and that delay costs setup and power. Each hold buffer is
+# taken out, one at a time, where the worst hold path through it keeps the
+# take-back margin at either corner without its delay, with the scan enables
+# free.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_buffers 0
 set hold_taken_out 0
-foreach name [lsort -unique $hold_buffers] {
-  set path [lindex [find_timing_paths -path_delay min -scene fast -through [get_pins $name/Y] \
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name]} {
+    continue
+  }
+  incr hold_buffers
+  set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y] \
     -group_path_count 1 -sort_by_slack] 0]
   if {$path eq {}} {
     continue
@@ -77,7 +67,7 @@ foreach name [lsort -unique $hold_buffers] {
     error "no arrival at the pins of $name on its hold path"
   }
   set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
-  if {[get_property $path slack] - $delay > $eco_hold_margin} {
+  if {[get_property $path slack] - $delay > $hold_takeback_margin} {
     set cell [get_cells $name]
     if {[llength $cell] != 1} {
       error "hold buffer $name not found"
@@ -98,8 +88,7 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 0
 extract
-puts $report [format "%-26s %8d of %d on %d port paths" "hold buffers taken out" $hold_taken_out \
-  [llength [lsort -unique $hold_buffers]] [llength $short_port_paths]]
+puts $report [format "%-26s %8d of %d" "hold buffers taken out" $hold_taken_out $hold_buffers]
 puts $report [format "%-26s %8d" "cells added by the ECO" [expr {[llength [$block getInsts]] - $cells_before}]]
 corner_slacks $report "after ECO"
 port_spread $report clk [get_ports {fab_* mc_*}]

@@ -209,10 +209,12 @@ $(FLOW_RESULTS)/10_recover.odb: $(FLOW_RESULTS)/10_eco.odb flow/vt_recover.tcl
 $(FLOW_RESULTS)/11_finish.odb: $(FLOW_RESULTS)/10_recover.odb flow/finish.tcl
 	$(call run_stage,flow/finish.tcl,11_finish)
 
-# The finish stage writes both, and the recipe makes make read their new
-# times, so that the GDS follows a new layout
+# The finish stage writes both before its database, so the recipe marks
+# them newer once. The GDS then follows a new layout, and a finished one is
+# not streamed again.
 $(FLOW_RESULTS)/milos_ece_final.def $(FLOW_RESULTS)/milos_ece_final.v: $(FLOW_RESULTS)/11_finish.odb
 	test -s $@
+	touch $@
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -206,6 +206,11 @@ set clock_wire_layer M5
 set eco_setup_margin 3
 set eco_hold_margin  2
 
+# Hold buffers of the repair before routing are taken out where the hold
+# slack through them would keep this much without them. In run 29, 6,427 of
+# 6,821 had more than that to spare on the routed clock.
+set hold_takeback_margin 6
+
 # Cells of the data paths move to the next higher threshold in passes, each
 # taking the cells whose slack exceeds its bound in ps
 set vt_slack_bounds  {60 30 15 8 4}
