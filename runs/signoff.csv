@@ -23,20 +23,20 @@ milos_ece,bench_zero_runs_rd_block_cycles,128
 milos_ece,bench_zero_runs_wr_block_cycles,128
 milos_ece,bench_zeros_rd_block_cycles,128
 milos_ece,bench_zeros_wr_block_cycles,128
-milos_ece,cell_area_um2,21529.8
-milos_ece,cell_power_mw,45.0333
+milos_ece,cell_area_um2,21477.8
+milos_ece,cell_power_mw,44.8981
 milos_ece,core_area_um2,49739
 milos_ece,die_area_um2,51724.4
 milos_ece,excepted_endpoints,420
 milos_ece,exceptions,16
-milos_ece,hold_slack_ns,0.006225
+milos_ece,hold_slack_ns,0.006596
 milos_ece,max_delays_ns,0.68
 milos_ece,period_ns,0.68
-milos_ece,power_mw,294.021
-milos_ece,setup_slack_ns,0.00346
-milos_ece,synth_cells,106037
+milos_ece,power_mw,293.931
+milos_ece,setup_slack_ns,0.006474
+milos_ece,synth_cells,106049
 milos_ece,timed_endpoints,123594
-milos_ece,wire_length_um,1.45501e+06
+milos_ece,wire_length_um,1.43162e+06
 milos_ece_a1,bench_alternating_rd_block_cycles,129.22
 milos_ece_a1,bench_alternating_wr_block_cycles,128
 milos_ece_a1,bench_dense7_rd_block_cycles,128
