@@ -194,12 +194,12 @@ which the equivalence checker also proves equal to the frozen RTL.
        RVT flop's output) and wire to words_taken, words_header and size,
        where no cell may change, so a path left at 5 ps fails A1 at -2 ps.
      - serious
-     - Paths from and to the registers of the A1 edit keep 20 ps above the
-       ECO's margin, or their start where that was less, through the
-       recovery (section 11).
+     - Each path from and to the registers of the A1 edit, and to the clock
+       gate whose enable it reads, keeps 100 ps above the ECO's margin, or
+       its own start where that was less, through the recovery (section 11).
      - threshold recovery report (floors); A1 replay on the release 1.1 A0
-       database
-     - recovery floors in place; A1 replay not yet run
+       database and its sign-off slack group
+     - A1 replay of run 27 passes the sign-off slack group
    * - PR-2
      - The first pass moved both stages of every reset and handshake
        synchronizer to RVT, whose clock-to-output is 76 ps against 57 ps

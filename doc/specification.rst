@@ -665,11 +665,17 @@ gate and scan flop of the data paths whose slack allows it to the next higher
 threshold of the same footprint (SLVT to LVT, LVT to RVT). It works in passes
 that each take the cells whose setup slack exceeds a bound (60, 30, 15, 8 and
 4 ps), and takes back every swap on or beside a path that ends under its
-floors: the ECO's margins of 3 ps setup at SS and 2 ps hold at both corners,
-or the start where that was less, 10 ps above the setup margin on the port
-paths, and 70 ps above it on paths from and to the registers that the A1
-edit loads (section 15). A pass that still leaves a path more than 0.5 ps
-under its floors is taken back whole. The clock network, the synchronizer
+floors: 9 ps of setup at SS, which is the ECO's 3 ps margin and 6 ps for
+the parasitics that sign-off extracts, and the ECO's 2 ps of hold at both
+corners, each or the start where that was less, 10 ps above the setup margin
+on the port paths, and 100 ps above it on each path from and to the
+registers that the A1 edit loads and to the clock gate whose enable it reads
+(section 15), or that path's own start where that was less. A pass that
+still leaves a path more than 0.5 ps under its floors is taken back whole.
+The routed ECO before it repairs setup to the port paths' 13 ps, because
+sign-off can count the port budgets from another register than the flow, and
+takes hold buffers out of port paths under that where the hold at FF keeps
+its margin without them. The clock network, the synchronizer
 stages, the repeaters of the scan enable and test mode trees, the registers
 of the A1 edit, the spare cells, the port buffers and the ties keep their
 cells, and no wire changes, because the footprints are equal. SLVT is kept
@@ -926,14 +932,17 @@ times a cycle. A 16-bit accumulator slice now loads only on the first word,
 on an emit, or where the new value lands, a counter only where its column is
 nonzero or the block ends, a group of four column counts only where one of
 its bins is hit or a count must clear, and the high byte of a step value only
-on an escape in either table half, on a block's first step, or where a
-nonzero byte must clear. The reset now also clears the column counts, so that
-their compare with zero reads known values in a four-state run. The
-equivalence checker proves the encode lane equal to the frozen RTL register
-by register and the histogram equal at its ports from a reset (make
-equiv_rtl). In the power run of the release 1.1 layout the accumulators are
-clocked on 39% of cycles, the counters on 10%, the column counts on 20% and
-the step values on 72%.
+on an escape in the table half in use, on a block's first step, or where a
+nonzero byte must clear. The escape bit comes from the half in use alone
+(commit d73541b), because in the first blocks after power-on the other half
+is not yet written, and its unknown escape bit gave the layout netlist an
+unknown clock in the four-state run. The reset now also clears the column
+counts, so that their compare with zero reads known values in a four-state
+run. The equivalence checker proves the encode lane equal to the frozen RTL
+register by register and the histogram equal at its ports from a reset (make
+equiv_rtl). In the full-load power run of the layout of run 27 the
+accumulators are clocked on 39% of cycles, the counters on 10%, the column
+counts on 20% and the step values on 51%.
 
 15 Stepping A1
 ==============

@@ -235,6 +235,131 @@ of hold at FF, against +0.9 ps of hold in release 1.0. The layer compare
 found no difference below V1, its run on a moved cell found 14, and the edit
 used 14 and 30 spare gates and three spare flops, as in release 1.0.
 
+3.9 Clock tree skew bound (run 26)
+----------------------------------
+
+The layout of the RTL with the four-state fix of section 6 drew a tree of
+2,392 buffers again. Counting the buffers below each clock gate showed where
+they stood (``make cts_trial``, below). On run 25's placement, 471 buffers
+stood below 58 of the 2,220 clock gates, and the others drove their
+registers directly. On the new placement, 2,129 buffers stood below 271
+gates, and 2,105 of the gates had been sized up to the DC clock gates, whose
+clock pin takes 5.7 fF against 2.1 fF (247 on run 25's placement).
+
+The tree builder's log gave the cause. With the bound of 30 ps, the built
+tree stopped at 31.3 ps on every placement::
+
+   [WARNING CTS-0912] The tree of clk has a skew of 31.3 ps, and routing may add 33.0 ps. That passes -max_skew.
+
+The bound lay at the edge of what the tree reaches, and on some placements
+the builder bought the last picoseconds with a level of buffers below the
+small gates. With a bound of 45 ps it stops at 33 to 36 ps and keeps the
+gates driving their registers. ``make cts_trial`` builds a tree on a placed
+database with other options of the builder and counts its BUFx12 cells on
+both clocks. The placements below are those of runs 25 and 26 and two more of
+the run 26 netlist with placement seeds 2 and 3.
+
+================================= ========= ========= ========= =========
+Placement                         30 ps     40 ps     45 ps     50 ps
+================================= ========= ========= ========= =========
+run 25 (commit 0b5a754)           728       707       707       707
+run 26 (commit 1c4493c)           2,392     751       751       751
+run 26 netlist, seed 2            2,315               915
+run 26 netlist, seed 3            1,017               809
+================================= ========= ========= ========= =========
+
+With the bound of 45 ps, 547 buffers stand below 75 gates on run 26's
+placement. The flow now builds the tree with that bound. The port registers are
+held to 34 ps of the mean at sign-off on their own, and run 26 placed them
+from -18.1 to +22.8 ps at SS after the ECO. The bound narrows the spread of
+the tree's size but does not remove it: on run 26's placement, a slew aim of
+70 ps with the new bound gave 1,274 buffers and 75 ps gave 727, and clock gate
+copies (``-clone_clock_gates``) gave 2,416. Excluding the DC clock gates from
+sizing, tried as a whole flow run, gave 3,327 buffers on the clock clk alone
+and was not kept.
+
+Run 26 is the flow at commit 1c4493c. Its tree has 700 buffers on clk and 51
+on reg_clk, and ``make check_power`` reads 73.77 mW at full load (sequential
+22.30, combinational 33.68, clock network 17.78 mW), 1.34 mW of leakage and
+5.03 mW idle (6.82%). The four-state run of its netlist passes on all three
+seeds.
+
+3.10 Sign-off of run 26 and the recovery floors (run 27)
+--------------------------------------------------------
+
+The whole sign-off run of run 26 failed one group, on a path from a scan
+input that the flow read at +3.0 ps::
+
+   fail setup/func/SS: -0.000556 ns (at least 0), scan_in[1] to u_wr.u_ingest.beat[51]$_DFF_P_/SI; 2 of 61229 endpoints miss
+
+Sign-off counts the budgets from the register nearest the mean arrival at
+one corner, and chose another register than the flow did. The recovery keeps
+port paths 10 ps above the ECO's margin, but only where they started above
+it, and the routed ECO had repaired them to 3 ps like every other path. The
+ECO now repairs setup to 13 ps. In run 26, 77 endpoints lay under that after
+the ECO, 68 of them on port paths, and the recovery takes the others back
+down to 3 ps.
+
+The sign-off slack group of A1 on run 26 failed as well::
+
+   fail setup/func/SS: -0.019147 ns (at least 0), u_core_reset.logic_reset$_DFF_P_/QN to spare_3_4_0_flop_clk/D; 2 of 61232 endpoints miss
+
+The edit's clear gate takes the load enable of the held status data beside
+the status source, and drives a wire of 25.9 fF to the pending bit's gate
+beside evt_coded. The load enable's own path to its clock gate had 98.5 ps
+before the recovery and 72.0 ps after it, because the floor of the A1
+registers' paths was one figure for all of them, the worst start among them
+(26.2 ps), and not each path's own. With the clear gate beside the pending
+flop instead, the load enable drove the long wire itself, and its clock
+gate's enable missed by 100.8 ps (31 endpoints), so that edit was not kept.
+The recovery now keeps each path from and to the A1 registers, and each path
+to the clock gate of the held status data, 100 ps above the ECO's margin or
+at its own start where that was less. 63 such paths started under 103 ps in
+run 27, the lowest at 26.2 ps, and the load enable's path kept 98.6 ps.
+
+Run 27 is the flow at commit 2805733. Its placement, tree and routing equal
+run 26's byte for byte. The ECO repair reached only 4.2 ps on the scan input
+path above, and the whole sign-off run of run 27 failed on it again::
+
+   fail setup/func/SS: -0.000627 ns (at least 0), scan_in[1] to u_wr.u_ingest.beat[51]$_DFF_P_/SI; 1 of 61229 endpoints miss
+
+The path held three hold buffers, and its hold at the fast corner had
+50.6 ps to spare. Hold repair had placed them before routing, for the clock
+that the tree estimate gave, and the fabric input paths had the same surplus:
+five buffers and 65 to 69 ps of hold slack at FF. The routed ECO now takes
+hold buffers out of each port path under its setup reserve, one at a time,
+while the worst hold path through each keeps the 2 ps margin at the fast
+corner without its delay, with the scan enables free. In run 28 (commit
+7c979d7) it took out 274 of the 480 hold buffers on 76 port paths, the worst
+port path then started the recovery at 12.5 ps, and the scan input path above
+at more than 40 ps (flow's extraction).
+
+The whole sign-off run of run 28 was stopped after its slack group failed
+on an internal path::
+
+   fail setup/func/SS: -0.002525 ns (at least 0), u_wr.g_lane[4].u_lane.start_fill[3]$_DFFE_PP_/QN to u_wr.u_output.queue_data[0][41]$_DFFE_PP_/D; 1 of 61229 endpoints miss
+
+The flow read the same path at +3.0 ps, the recovery's floor. The two
+reports agree on the clock to 2 ps, and the data path was 5.5 ps longer in
+sign-off's, stage by stage a little more capacitance on each net (9.84 fF
+against 9.42 fF at the AND5 output, for 2 ps). The recovery now keeps every
+path 6 ps above the ECO's 3 ps margin, or at its start where that was less
+(run 29, commit 1e50e62).
+
+In the whole sign-off run of run 29 the slack group passed, at +2.8 ps in
+A1's slack group, but the command's per-instance power added up to 45.17 mW
+of standard cells, over the goal of 45.1 mW, with leakage 0.07 mW above run
+25's, so the run was stopped. Of the 6,821 hold buffers of run 29, 6,427 had
+more than 6 ps of hold to spare at the fast corner without their own delay
+(the worst hold path through each, read on the routed clock). Hold repair
+had placed them after the tree, on estimated wires, where the SRAM read paths
+and the fabric inputs, among others, then held 30 to 127 ps more than they
+needed. The routed ECO now takes every hold buffer out, one at a time, where
+the worst hold path through it at either corner, with the scan enables free,
+keeps 6 ps without its delay. In run 30 (commit c0f37b1) it took out 3,924
+of 6,544, hold at FF stayed at 7.1 ps in the flow's report, and ``make
+check_power`` fell from 74.23 to 73.72 mW at full load.
+
 4 Review
 ========
 
@@ -248,111 +373,107 @@ the ECO's margin, and the synchronizer stages keep their flops.
 5 Result
 ========
 
-Run 25 is the layout of main with the RTL enables, the placement weight and
-the threshold recovery with its floors and kept cells. The figures below come
-from ``make check_power``, the own checks and the flow's reports of that
-layout, beside those of release 1.0.
+Run 30 is the layout of main: the RTL enables with the four-state fix, the
+placement weight, the tree's skew bound of 45 ps, the routed ECO with its
+hold buffer take-back, and the threshold recovery with its floors and kept
+cells. The figures below come from ``make check_power``, the own checks and
+the flow's reports of that layout, beside those of release 1.0 and of run 25,
+the layout that main held before.
 
-=================================== ================ ================
-Figure                              Release 1.0      Run 25
-=================================== ================ ================
-standard cells, full load, SS       82.98 mW         74.53 mW
-  sequential                        26.93 mW         22.91 mW
-  combinational                     35.22 mW         34.32 mW
-  clock network                     20.83 mW         17.30 mW
-leakage, full load, SS              2.48 mW          1.40 mW
-idle                                6.38 mW (7.69%)  5.05 mW (6.78%)
-flop clock duty, full load          0.380            0.316
-clk buffers and clock gates         806 and 2,117    606 and 2,220
-clk latency, SS, min / mean / max   53.9 / 434.2 /   57.5 / 416.6 /
-                                    457.8 ps         448.0 ps
-skew over registers, SS             38.9 ps          53.8 ps
-port registers from the mean, SS    -23.3 to 15.9 ps -8.9 to 10.0 ps
-hold cells                          5,486            4,961
-SLVT share                          15.85%           8.17%
-cells by threshold, L / R / SL      59,536 / 45,886  33,722 / 82,203
-                                    / 19,858         / 10,320
-spare cells                         2.58%            2.57%
-utilization placed                  62.5%            62.7%
-setup, SS, flow's extraction        +9.3 ps          +2.0 ps
-hold, FF, flow's extraction         +8.1 ps          +6.6 ps
-=================================== ================ ================
+=================================== ================ ================ ================
+Figure                              Release 1.0      Run 25           Run 30
+=================================== ================ ================ ================
+standard cells, full load, SS       82.98 mW         74.53 mW         73.72 mW
+  sequential                        26.93 mW         22.91 mW         22.39 mW
+  combinational                     35.22 mW         34.32 mW         33.55 mW
+  clock network                     20.83 mW         17.30 mW         17.78 mW
+leakage, full load, SS              2.48 mW          1.40 mW          1.47 mW
+idle                                6.38 mW (7.69%)  5.05 mW (6.78%)  5.19 mW (7.04%)
+flop clock duty, full load          0.380            0.316            0.315
+clk buffers and clock gates         806 and 2,117    606 and 2,220    700 and 2,220
+clk latency, SS, min / mean / max   53.9 / 434.2 /   57.5 / 416.6 /   65.4 / 427.0 /
+                                    457.8 ps         448.0 ps         461.4 ps
+skew over registers, SS             38.9 ps          53.8 ps          56.0 ps
+port registers from the mean, SS    -23.3 to 15.9 ps -8.9 to 10.0 ps  -18.1 to 22.8 ps
+hold cells                          5,486            4,961            4,573
+SLVT share                          15.85%           8.17%            9.01%
+cells by threshold, L / R / SL      59,536 / 45,886  33,722 / 82,203  34,510 / 79,850
+                                    / 19,858         / 10,320         / 11,320
+spare cells                         2.58%            2.57%            2.57%
+utilization placed                  62.5%            62.7%            62.8%
+setup, SS, flow's extraction        +9.3 ps          +2.0 ps          +6.8 ps
+hold, FF, flow's extraction         +8.1 ps          +6.6 ps          +7.1 ps
+=================================== ================ ================ ================
 
-The whole sign-off run of run 25, with the record renewed (``signoff run
-signoff/milos_ece.toml -j 8 --record``), gave SIGNOFF PASS with 28 groups
-passing, the goal of standard-cell power among them. Its figures beside
-release 1.0's (run 16) are these.
+The whole sign-off run of run 30, with the record renewed (``signoff run
+signoff/milos_ece.toml -j 8 --record`` at commit c0f37b1), gave SIGNOFF PASS
+with 28 groups passing, the goal of standard-cell power among them. Its
+figures beside those of release 1.0 (run 16) and run 25 are these.
 
-=================================== ================ ================
-Figure                              Release 1.0      Run 25
-=================================== ================ ================
-power_mw                            299.17 mW        294.02 mW
-macro_power_mw                      249.02 mW        248.99 mW
-standard cells (goal at most 45.1)  50.15 mW         45.03 mW
-  clock / combinational /           13.89 / 19.93 /  11.89 / 19.13 /
-  sequential                        16.33 mW         14.01 mW
-setup, func, SS                     +20.6 ps         +3.5 ps
-hold, func, SS and FF               +25.5, +7.6 ps   +18.6, +6.2 ps
-setup, shift, SS                    +512.8 ps        +479.6 ps
-port registers from the mean        23.8 ps          10.9 ps
-clock slew at registers, TT         44.5 ps          42.9 ps
-clock_latency_ns, clock_skew_ns     0.391, 0.049     0.380, 0.045
-static drop                         2.66%            2.64%
-cell area                           21,449 um2       21,530 um2
-=================================== ================ ================
+=================================== ================ ================ ================
+Figure                              Release 1.0      Run 25           Run 30
+=================================== ================ ================ ================
+power_mw                            299.17 mW        294.02 mW        293.93 mW
+macro_power_mw                      249.02 mW        248.99 mW        249.03 mW
+standard cells (goal at most 45.1)  50.15 mW         45.03 mW         44.90 mW
+  clock / combinational /           13.89 / 19.93 /  11.89 / 19.13 /  12.27 / 18.87 /
+  sequential                        16.33 mW         14.01 mW         13.76 mW
+setup, func, SS                     +20.6 ps         +3.5 ps          +6.5 ps
+hold, func, SS and FF               +25.5, +7.6 ps   +18.6, +6.2 ps   +22.6, +6.9 ps
+hold, shift, FF                     not read         not read         +6.6 ps
+setup, shift, SS                    +512.8 ps        +479.6 ps        +485.2 ps
+port registers from the mean        23.8 ps          10.9 ps          22.1 ps
+clock slew at registers, TT         44.5 ps          42.9 ps          40.8 ps
+clock_latency_ns, clock_skew_ns     0.391, 0.049     0.380, 0.045     0.392, 0.057
+static drop, VSS                    2.66%            2.64%            2.65%
+cell area                           21,449 um2       21,530 um2       21,478 um2
+=================================== ================ ================ ================
 
 The run's group lines::
 
-   PASS  lock, size, structure, bench, placement, design, coverage, crossings,
-         equiv, grid, lvs, rtl, macros, power, electrical, parasitics, slack,
-         corners, gatesim, ir, drc, mutants, exceptions, clocks, constrained,
-         sdc, routing, goals
-   N/A   rebuilt, frozen, antenna, levels, faults, record (38 figures written)
-   SIGNOFF PASS milos_ece: 28 passed
+   PASS  lock, size, design, structure, bench, coverage, crossings, grid,
+         equiv, placement, lvs, macros, rtl, electrical, parasitics, slack,
+         corners, power, ir, drc, gatesim, mutants, exceptions, constrained,
+         clocks, sdc, routing, goals
+   N/A   frozen, antenna, rebuilt, levels, faults, record (38 figures written)
+   SIGNOFF PASS milos_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The mutant check passed with survivors 22, 92, 93 and 99. A run of .ci/run
-on a clean clone of commit 0e5c1c6, with an empty HOME, rebuilt the same
-final DEF byte for byte, passed every own check with the new power limits
-and passed in 29:58.
+The worst setup path at SS is u_wr.g_lane[4].u_lane.start_fill[3] to
+u_wr.u_output.queue_data[0][48] (+6.5 ps), and the worst hold at FF is
+fab_wr_tdata[28] to u_wr.u_ingest.beat[28] in shift (+6.6 ps). The mutant
+check passed with survivors 22, 92, 93 and 99. The netlist of run 30 is
+proved equal to the RTL (``make equiv``), the four-state run of it passes on
+all three seeds, and the own checks pass (SLVT 9.01%, spares 2.57% in all 88
+squares, utilization 62.8%, every clock tree row within its limits).
 
-The abstract that ``make handoff_views`` writes for run 22 has the size, pin
+The abstract that ``make handoff_views`` writes for run 30 has the size, pin
 names, directions, layers and shapes of release 1.0's, which the build of
-this machine wrote from the layout that runs 11 to 16 rebuilt byte for byte
-(``make lef_compare``, 1,153 pins and 1,195 shapes on M4, M5, M8 and M9).
+this machine wrote from the layout that runs 11 to 16 rebuilt byte for byte::
+
+   reference .../handoff/milos_ece.lef: size 186.354 x 277.56 um, 1153 pins, 1195 shapes on M4 M5 M8 M9
+   candidate build/flow/handoff/milos_ece.lef: size 186.354 x 277.56 um, 1153 pins
+   compare_lef: size, pin names, directions, uses, layers and shapes are equal
+
 ``make lef_compare_bad`` shows that a copy with one pin renamed is refused.
-The netlist is proved equal to the RTL (``make equiv``), and every own check
-of ``make ci`` passes, each with its run on a faulty input.
 
 6 Open
 ======
 
 Release 1.1 is not signed off, and these items stand.
 
-- The four-state run of the layout netlist (``make fourstate_netlist``)
-  fails on seeds 1 to 3: mc_wr offers a beat with unknown bits at about
-  1,646 ns. The enable of a step value's high byte reads the escape bit of
-  both table halves, and in the first block after power-on the half that has
-  not been written reads unknown, which the clock gate passes on as an
-  unknown clock. The RTL run does not show it, because an unknown enable
-  there holds the register. Reading the escape bit of the chosen half only
-  passed the RTL bench, the RTL four-state run and the module proof, and the
-  four-state run of a trial layout with it, but it was not landed, because
-  the layout of that RTL drew a tree of 2,299 buffers (section 3.6).
-- A1 of release 1.1 passed its layer compare and the sign-off slack group,
-  but its whole sign-off run, the proof of its netlist and its bench on the
-  patched RTL were not run.
-- Mutant 99 survives the whole run of run 25: inverting a bin compare in the
-  histogram's group load changes only the cycles in which column counts are
-  clocked, never their values, so no test at the ports can see it. A check
-  of the clock enables themselves would kill it, and none was written yet.
-- The size of the clock tree follows the placement draw (606 to 2,299
-  buffers), and the power targets are met with 0.17 mW and 0.07 mW to spare
-  on this draw. A tree whose structure the flow sets (a trunk from the clock
-  pin to the centre of the die and leaf clusters built from the clock gates'
-  positions) is the next attempt.
+- The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a
+  clean checkout, A0 and A1) is not made.
+- The size of the clock tree still follows the placement, within 707 to 915
+  buffers over four placements at the skew bound of 45 ps (section 3.9), and
+  the power targets are met with 0.98 mW at full load and 0.20 mW in the
+  sign-off command's power to spare on run 30.
+- The flow's extraction reads setup up to 5.5 ps better than sign-off's, which
+  the recovery's 6 ps reserve covers only as far as run 28 showed. A0's setup
+  at sign-off is far below release 1.0's +20.6 ps, because the recovery
+  spends the slack down to its floors.
+- The three passes of the recovery at 15, 8 and 4 ps were taken back whole in
+  runs 29 and 30, because a path stayed more than 0.5 ps under its floor
+  after the take-back of swaps on and beside late paths, so the leakage that
+  they would save is not saved. Which path held them was not read.
 - The flow's slew count did not see the 19 pins of run 22 that sign-off
   found, so the sign-off electrical group is the check of slews.
-- The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a
-  clean checkout, A0 and A1) is not done. A0's setup at SS is +3.5 ps at
-  sign-off, against +20.6 ps in release 1.0, because the recovery spends the
-  slack down to the ECO's margins.
