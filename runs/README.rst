@@ -297,3 +297,53 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router, 0 deck
      - 74.53 mW at full load, 45.03 mW in sign-off's power, cell area 21,530
      - power_recovery.rst
+   * - 26
+     - GDS with the four-state fix and a tree skew bound of 45 ps; whole sign-off run of A0 stopped after the slack group failed; A1 sign-off slack group
+     - gds, check_power, fourstate_netlist, cts_trial; signoff --record (A0, stopped), signoff --only slack (A1)
+     - -0.6 (sign-off, A0, scan_in[1] path); -19.1 (A1)
+     - -0.7 (A0)
+     - +7.9 FF (flow)
+     - 1 track at global route
+     - 0 router
+     - 73.77 mW at full load, 751 clock buffers
+     - power_recovery.rst
+   * - 27
+     - GDS with floors per path for the A1 edit; whole sign-off run of A0 stopped after the slack group failed; A1 sign-off slack group passed
+     - gds, check_power, own checks; signoff --record (A0, stopped), signoff --only slack (A1)
+     - -0.6 (sign-off, A0, scan_in[1] path); +0.2 (A1)
+     - -0.6 (A0)
+     - +7.6 FF (sign-off, A1)
+     - 1 track at global route
+     - 0 router
+     - 73.83 mW at full load
+     - power_recovery.rst
+   * - 28
+     - GDS with hold buffers taken out of short port paths; whole sign-off run of A0 stopped after the slack group failed
+     - gds, check_power, own checks; signoff --record (A0, stopped)
+     - -2.5 (sign-off, A0, internal path the flow read at +3.0)
+     - -2.5 (A0)
+     - +7.5 FF (flow)
+     - 1 track at global route
+     - 0 router
+     - 73.91 mW at full load, 6,821 hold cells
+     - power_recovery.rst
+   * - 29
+     - GDS with a 6 ps recovery reserve; whole sign-off run of A0 stopped after the power goal read over its limit; A1 sign-off slack group passed
+     - gds, check_power, own checks, equiv; signoff --record (A0, stopped), signoff --only slack (A1)
+     - +2.8 (sign-off, A1)
+     - 0
+     - +7.4 FF (sign-off, A1)
+     - 1 track at global route
+     - 0 router
+     - 74.23 mW at full load, 45.17 mW in sign-off's power (goal 45.1)
+     - power_recovery.rst
+   * - 30
+     - GDS with the hold buffer take-back in the routed ECO; whole sign-off run of A0, SIGNOFF PASS with the record renewed; A1 whole sign-off run
+     - gds, handoff_views, check_power, own checks, equiv, lef_compare; signoff --record (A0 and A1)
+     - +6.5 (sign-off, SS, A0); +3.8 (sign-off slack group, SS, A1)
+     - 0
+     - +22.6 SS, +6.6 FF (sign-off, A0); +6.0 FF (sign-off slack group, A1); the whole A1 run failed equiv on one register and was cut off before its end
+     - 1 track at global route
+     - 0 router, 0 deck
+     - 73.72 mW at full load, 44.90 mW in sign-off's power, cell area 21,478
+     - power_recovery.rst

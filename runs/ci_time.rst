@@ -114,6 +114,11 @@ threshold recovery stage to the flow, passed in 29:58 alone on the machine,
 with a routing check of 1,380 s, and built the same final DEF, byte for
 byte, as the build of run 25.
 
+A run of .ci/run on a clean clone of commit 372241a (run 30's flow), with an
+empty HOME, passed in 37:18 while the whole sign-off run of A1 ran beside it
+with eight jobs, and built the same final DEF, byte for byte, as the build
+of run 30. Its routing check took 1,575 s. Its time alone was not measured.
+
 6 Open
 ======
 

@@ -463,6 +463,20 @@ Release 1.1 is not signed off, and these items stand.
 
 - The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a
   clean checkout, A0 and A1) is not made.
+- A1's equiv group fails on one register, listed in signoff/pending::
+
+     fail registers: 1 of 27699 registers' next states differ from the synthesised netlist: u_rd.u_reader.fifo_count[2]
+
+  The A1 layout keeps A0's logic for it, and the check compares it with the
+  synthesis of the patched RTL. A miter of the two syntheses' next-state
+  logic of fifo_count[2], over the same 94 register outputs, finds values where they
+  differ, although the stream reader's RTL is the same in both. The reader
+  reads count_after[row_pops], which has three entries, and row_pops can be
+  3 in its type though the parser never sends 3, so the RTL leaves the count
+  unknown there and each synthesis may choose. That is the likely cause, not
+  proved. The rtl group proves the A1 layout equal to the patched RTL. An
+  RTL index kept within range would remove the unknown, and would need A0 to
+  be synthesized and laid out again.
 - The size of the clock tree still follows the placement, within 707 to 915
   buffers over four placements at the skew bound of 45 ps (section 3.9), and
   the power targets are met with 0.98 mW at full load and 0.20 mW in the
