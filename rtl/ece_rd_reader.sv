@@ -239,10 +239,11 @@ module ece_rd_reader (
   assign push = r_move[r_head];
 
   // The counts after each number of rows taken are formed before the parse
-  // picks one
-  logic [2:0] count_after [3];
+  // picks one. Every value of row_pops has an entry, so that no read falls
+  // past the array and the next count is defined for each input.
+  logic [2:0] count_after [4];
 
-  for (genvar n = 0; n < 3; n++) begin : g_after
+  for (genvar n = 0; n < 4; n++) begin : g_after
     assign count_after[n] = fifo_count + 3'(push) - 3'(n);
   end
 
