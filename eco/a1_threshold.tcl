@@ -9,7 +9,13 @@
 set eco_change threshold
 
 set coded_flop  [eco_inst {u_wr.u_builder.build_coded$_DFFE_PP_}]
-set decide_gate [eco_driver [eco_net_of $coded_flop D]]
+
+# Hold repair can put buffers between the gate and the D pin
+lassign [eco_source [eco_net_of $coded_flop D]] decide_net inversions
+if {$inversions % 2} {
+  error "the D pin of [$coded_flop getName] is driven through an odd number of inverters"
+}
+set decide_gate [eco_driver $decide_net]
 for {set bit 0} {$bit <= 14} {incr bit} {
   set low($bit) [eco_net_of [eco_inst "u_wr.u_builder.size\[$bit\]\$_DFFE_PP_"] QN]
 }

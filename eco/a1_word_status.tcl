@@ -178,8 +178,15 @@ if {[catch {eco_complement $request_sync_n} request_sync]} {
   set take_n [status_gate NAND2x1_ASAP7_75t_L $near_port take_n [list A $request_sync B $acknowledge_n]]
 }
 
-set data_select [status_gate NAND2x1_ASAP7_75t_L $near_port data_select [list A $status_select B $wdata_2]]
-set clear       [status_gate NOR2x1_ASAP7_75t_L  $near_port clear       [list A $data_select B [eco_complement $write]]]
+# clear = STATUS select & reg_wdata[2] & write. Where the layout holds write
+# in one polarity only, two AND gates take the place of the NAND and NOR.
+if {[catch {eco_complement $write} write_n]} {
+  set data_select [status_gate AND2x2_ASAP7_75t_L $near_port data_select [list A $status_select B $wdata_2]]
+  set clear       [status_gate AND2x2_ASAP7_75t_L $near_port clear       [list A $data_select B $write]]
+} else {
+  set data_select [status_gate NAND2x1_ASAP7_75t_L $near_port data_select [list A $status_select B $wdata_2]]
+  set clear       [status_gate NOR2x1_ASAP7_75t_L  $near_port clear       [list A $data_select B $write_n]]
+}
 set keep_n      [status_gate OR2x2_ASAP7_75t_L   $near_port keep_n      [list A $clear B $ready_n]]
 
 # D = (error & ~clear & ready) | (held & take)
