@@ -250,6 +250,22 @@ set port_setup_reserve   10
 # Floors may be missed by this much in ps, which swapped cells' pin loads on
 # paths that hold none of them can take
 set floor_tolerance      0.5
+
+# Each pass takes swaps back in rounds, at most this many, on up to this many
+# late setup endpoints a round. With 20 rounds of 2,000 endpoints the passes
+# at 15, 8 and 4 ps had not converged on the first layout of the corrected
+# reader, and were taken back whole; 60 rounds of 10,000 let all five end
+# within their floors.
+set vt_rounds            60
+set vt_late_paths        10000
+
+# On a late setup path, the swapped cells go back one by one, slowest stage
+# first, until their stage delays times this share cover the shortfall and
+# 1 ps. The share stands for the delay that a cell gains from the next
+# higher threshold. Taking back every swapped cell of the path kept 33,626
+# swaps of the first layout of the corrected reader; this kept 40,682, and
+# took the standard cells at full load from 74.32 to 73.79 mW.
+set vt_takeback_share    0.2
 set filler_cells     {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R

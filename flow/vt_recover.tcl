@@ -269,9 +269,9 @@ foreach bound $vt_slack_bounds {
   }
   set pass_swaps $swapped
   set taken_back 0
-  for {set round 0} {$round < 20} {incr round} {
-    set late [concat \
-      [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] \
+  for {set round 0} {$round < $vt_rounds} {incr round} {
+    set late_setup [find_timing_paths -path_delay max -slack_max $margin -group_path_count $vt_late_paths -endpoint_path_count 1]
+    set late [concat $late_setup \
       [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 2000 -endpoint_path_count 1] \
       [respin_late 0] \
       [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -slack_max $port_floor -group_path_count 1000 -endpoint_path_count 1] \
@@ -280,17 +280,31 @@ foreach bound $vt_slack_bounds {
       break
     }
     set restored 0
-    # The swapped cells on each late path go back first. Where the path has
+    # The swapped cells on each late path go back first: on a setup path
+    # under the margin the slowest stages first, until they cover its
+    # shortfall, and on the other paths all of them. Where the path has
     # none, those that load its nets go back, since a cell of another
     # threshold has other pin capacitances, and those that drive the other
     # inputs of its cells, since the slowest input edge sets the output slew.
     set names {}
+    set setup_count [llength $late_setup]
+    set index -1
     foreach path $late {
+      incr index
       set on_path {}
       set beside {}
+      set delays [dict create]
+      set previous ""
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set inst [$pin instance]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set key [db_name $inst]
+          set before [expr {[dict exists $delays $key] ? [dict get $delays $key] : 0.0}]
+          dict set delays $key [expr {$before + $arrival - $previous}]
+        }
+        set previous $arrival
         lappend on_path [db_name $inst]
         if {[get_property $pin direction] eq "output"} {
           foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
@@ -317,8 +331,20 @@ foreach bound $vt_slack_bounds {
           }
         }
       }
-      set own [lmap name $on_path {expr {[dict exists $swapped $name] ? $name : [continue]}}]
-      if {[llength $own]} {
+      set own [lmap name [lsort -unique $on_path] {expr {[dict exists $swapped $name] ? $name : [continue]}}]
+      if {[llength $own] && $index < $setup_count} {
+        set short  [expr {$margin - [get_property $path slack] + 1.0}]
+        set ranked [lsort -real -decreasing -index 1 [lmap name $own {
+          list $name [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0.0}]}]]
+        set gained 0.0
+        foreach entry $ranked {
+          if {$gained >= $short} {
+            break
+          }
+          lappend names [lindex $entry 0]
+          set gained [expr {$gained + $vt_takeback_share * [lindex $entry 1]}]
+        }
+      } elseif {[llength $own]} {
         lappend names {*}$own
       } else {
         lappend names {*}$beside
