@@ -347,3 +347,23 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router, 0 deck
      - 73.72 mW at full load, 44.90 mW in sign-off's power, cell area 21,478
      - power_recovery.rst
+   * - 31
+     - GDS of the corrected stream reader with the flow of run 30; A1 replayed on it
+     - gds, check_power, a1_gds; signoff --only equiv,rtl (A1)
+     - +9.0 (flow, SS)
+     - 0
+     - +6.7 FF (flow)
+     - 0 at the end of global route
+     - 0 router
+     - 74.32 mW at full load, over the sign-off goal by estimate; A1's register compare passed
+     - power_recovery.rst
+   * - 32
+     - GDS with the recovery's take-back by shortfall; A1 replayed on it
+     - gds, check_power, a1_gds, lef_compare; signoff --only slack,power (A0), signoff --only slack,equiv (A1)
+     - +9.3 (sign-off, SS, A0 and A1)
+     - 0
+     - +22.1 SS, +6.6 FF (sign-off, A0); +6.1 FF (sign-off, A1)
+     - 0 at the end of global route
+     - 0 router
+     - 73.79 mW at full load, 44.75 mW in sign-off's power
+     - power_recovery.rst

@@ -360,6 +360,84 @@ keeps 6 ps without its delay. In run 30 (commit c0f37b1) it took out 3,924
 of 6,544, hold at FF stayed at 7.1 ps in the flow's report, and ``make
 check_power`` fell from 74.23 to 73.72 mW at full load.
 
+3.11 The stream reader's count and the A1 replay (run 31)
+---------------------------------------------------------
+
+A1's whole sign-off run on run 30 failed its equiv group on one register,
+whose logic the metal-only edit leaves as A0 built it::
+
+   fail registers: 1 of 27699 registers' next states differ from the synthesised netlist: u_rd.u_reader.fifo_count[2]
+
+The stream reader formed the next row count as count_after[row_pops], an
+array of three entries indexed by a two-bit input. For row_pops of 3, which
+the parser never sends, the RTL read past the array and left the count
+unknown, and each synthesis was free to choose it: A0's and that of the
+patched RTL chose differently. count_after now has an entry for each of the
+four values (commit 1062bd2), so the next count is defined for every input.
+
+Synthesis of the corrected RTL mapped the design anew (106,271 cells against
+106,085), and the A1 edit then met two structures that its script had not
+seen: a hold buffer between build_coded's D pin and the threshold gate, and
+no inverter on the register write strobe for the WORD_ERR clear. The script
+now finds the gate behind repeaters, and takes write in true polarity
+through two AND gates where no complement exists (commit 37c471e); the edit
+still takes 14 and 30 spare gates. On run 31, the first layout of the
+corrected RTL with the flow of run 30, A1's equiv group passed its register
+compare (``signoff run signoff/milos_ece_a1.toml --only equiv``), and the
+pending row was removed.
+
+Run 31 read 74.32 mW at full load in ``make check_power`` (sequential 22.57,
+combinational 34.22, clock network 17.53 mW; leakage 1.51 mW), 0.60 mW over
+run 30. Runs 29 and 30 put the sign-off command's standard-cell figure at
+0.609 times that of check_power, so run 31 would have read about 45.2 mW
+against the goal of 45.1 mW. Its threshold recovery kept swaps from the
+passes at 60 and 30 ps only; the passes at 15, 8 and 4 ps were taken back
+whole.
+
+3.12 Threshold recovery: convergence and take-back by shortfall (run 32)
+-----------------------------------------------------------------------
+
+A copy of the recovery stage that printed each round of run 31 showed why
+those passes were lost. Each round took back the swaps on at most 2,000 late
+setup endpoints, and for the first eight rounds of the 15 ps pass more than
+2,000 endpoints were late; after the 20th round 48 paths were still under
+the floor, the worst at +1.0 ps against 9.0 ps, so the pass was taken back
+whole. With 60 rounds of 10,000 endpoints every pass ended within its
+floors, but kept only 1,148 more swaps (leakage 1.511 against 1.536 mW),
+because every swapped cell of a late path went back: the passes took back
+between 22% and 99% of their swaps. The recovery now takes back the swapped
+cells of a late setup path one by one, slowest stage first, until their
+stage delays times 0.2 (the share that the next higher threshold adds)
+cover the shortfall and 1 ps, and the other late paths as before. On run
+31's routed database that kept 40,682 swaps against 33,626, leakage fell to
+1.378 mW, and check_power read 73.79 mW at full load.
+
+Run 32 is the flow at commit e43b9cd, whose layout equals run 31's up to the
+recovery. Its recovery report::
+
+   bound  60.0 ps  swapped  33446  taken back   3776  worst setup    9.0 ps
+   bound  30.0 ps  swapped  21644  taken back  13657  worst setup    9.0 ps
+   bound  15.0 ps  swapped  30130  taken back  27836  worst setup    9.0 ps
+   bound   8.0 ps  swapped  37686  taken back  37040  worst setup    9.0 ps
+   bound   4.0 ps  swapped  37251  taken back  37166  worst setup    9.0 ps
+   cells by threshold         L 34761 R 81338 SL 10075
+   leakage at SS                 1.378 mW
+
+``make check_power`` read 73.79 mW at full load (sequential 22.33,
+combinational 33.94, clock network 17.52 mW), 1.35 mW of leakage and
+5.13 mW idle (6.95%). The sign-off command's slack and power groups on run
+32 (``signoff run signoff/milos_ece.toml --only slack,power``) passed, with
+setup +9.3 ps at SS, hold +6.6 ps at FF, power_mw 293.80 and macro_power_mw
+249.05, so 44.75 mW of standard cells (clock 12.09, combinational 18.98,
+sequential 13.69 mW). A1 replayed on run 32 passed its slack and equiv
+groups (setup +9.3 ps, hold +6.1 ps at FF in shift). The abstract of run 32
+equals release 1.0's (``make lef_compare`` against the abstract that a
+build of f83a870 on this machine wrote)::
+
+   reference .../handoff/milos_ece.lef: size 186.354 x 277.56 um, 1153 pins, 1195 shapes on M4 M5 M8 M9
+   candidate build/flow/handoff/milos_ece.lef: size 186.354 x 277.56 um, 1153 pins
+   compare_lef: size, pin names, directions, uses, layers and shapes are equal
+
 4 Review
 ========
 
