@@ -664,8 +664,11 @@ flops. Once the layout is routed and repaired, a threshold recovery moves each
 gate and scan flop of the data paths whose slack allows it to the next higher
 threshold of the same footprint (SLVT to LVT, LVT to RVT). It works in passes
 that each take the cells whose setup slack exceeds a bound (60, 30, 15, 8 and
-4 ps), and takes back every swap on or beside a path that ends under its
-floors: 9 ps of setup at SS, which is the ECO's 3 ps margin and 6 ps for
+4 ps), and then, in up to 60 rounds, takes swaps back on the paths that end
+under their floors. On a setup path under 9 ps the swapped cells of the path
+go back one by one, slowest stage first, until a fifth of their stage delays
+covers the shortfall and 1 ps; on the other paths every swap on or beside the
+path goes back. The floors are 9 ps of setup at SS, which is the ECO's 3 ps margin and 6 ps for
 the parasitics that sign-off extracts, and the ECO's 2 ps of hold at both
 corners, each or the start where that was less, 10 ps above the setup margin
 on the port paths, and 100 ps above it on each path from and to the
@@ -943,6 +946,23 @@ register by register and the histogram equal at its ports from a reset (make
 equiv_rtl). In the full-load power run of the layout of run 27 the
 accumulators are clocked on 39% of cycles, the counters on 10%, the column
 counts on 20% and the step values on 51%.
+
+The stream reader's next row count has an entry for each value of row_pops,
+in commit 1062bd2 ("Stream reader: count_after has an entry for each of the
+four values of row_pops"). The count was read from an array of three entries
+indexed by the two-bit row_pops, so for row_pops of 3, which the refill
+never sends, the RTL left it unknown. The register check of A1's sign-off run
+on run 30 found fifo_count[2] different between the A1 layout, whose logic is
+A0's, and the synthesis of the patched RTL, because each synthesis had
+chosen that value on its own. The change defines it (the count less three)
+and changes nothing where row_pops is 0 to 2. The equivalence checker,
+comparing the reader with its RTL before the change, stopped at a difference
+that rests on the unknown bit of the old RTL (INCONCLUSIVE, not a proof). A
+model check of the refill alone that row_pops never reaches 3 failed in its
+base case with the registers free, because the bound depends on the table
+counts that reach the refill from its ports, so it is not proved either. The
+evidence is the bench, which passes on the changed RTL, and the proof of the
+layout netlist against it (make equiv).
 
 15 Stepping A1
 ==============
