@@ -32,7 +32,13 @@ export FLOW_PLACE_HOOK
 # Simulation
 # ----------------------------------------------------------------------------
 
-SIM          := poppy
+# Every simulation ends within SIM_TIME_LIMIT seconds of wall time, with its
+# whole process group, so that a run that stops advancing fails in place of
+# holding the build. Seed 3 of the four-state run of the broken netlist, on
+# the first layout of the corrected reader, printed its errors at 8 ns and
+# then ran on for 27 minutes without a line, where seeds 1 and 2 ended in 8.
+SIM_TIME_LIMIT ?= 1800
+SIM          := timeout --kill-after=30 $(SIM_TIME_LIMIT) poppy
 SIM_FLAGS    := sim --threads $(THREADS)
 LINT_FLAGS   := sim --lint-only -Wall
 
