@@ -241,7 +241,21 @@ proc eco_spare_free {inst} {
 
 # Takes the free spare of the master nearest to the point, and frees its
 # inputs from the tie net. The pattern picks among spares by name, such as
-# the spare flops of one clock.
+# the spare flops of one clock. Each square's spares share one tie net, which
+# is rerouted once any of them is taken, so a spare whose tie net the edit has
+# not yet touched counts eco_tie_distance um farther than it lies.
+set eco_tie_distance 10.0
+
+proc eco_tie_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_*_tie_low [$net getName]]} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
 proc eco_take_spare {master point {pattern spare_*}} {
   lassign $point x y
   if {![info exists ::eco_spares]} {
@@ -264,6 +278,10 @@ proc eco_take_spare {master point {pattern spare_*}} {
     }
     lassign [eco_center $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    set tie [eco_tie_net $inst]
+    if {$tie ne "" && ![dict exists $::eco_touched $tie]} {
+      set distance [expr {$distance + $::eco_tie_distance * $::eco_dbu}]
+    }
     if {$best eq {} || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
