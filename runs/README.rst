@@ -367,3 +367,23 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router
      - 73.79 mW at full load, 44.75 mW in sign-off's power
      - power_recovery.rst
+   * - 33
+     - make signoff with the release bars from a clean clone of commit e43b9cd: A0 and A1 to GDS, own checks, both proofs, whole sign-off runs; A0 SIGNOFF PASS (29 groups); A1 SIGNOFF FAIL on one goal (109 rerouted nets, at most 108), its 29 other groups passing
+     - make signoff SIGNOFF_FLAGS=--release
+     - +9.3 (sign-off, SS, A0); +9.3 (sign-off, SS, A1)
+     - 0
+     - +22.1 SS, +6.6 FF (sign-off, A0); +6.1 FF (sign-off, A1)
+     - 0 at the end of global route
+     - 0 router, 0 deck
+     - 73.79 mW at full load, 44.75 mW in sign-off's power, cell area 21,420
+     - make_signoff_run33.rst
+   * - 34
+     - A1 edit with the spare choice by touched tie nets, replayed on run 32; sign-off frozen, slack, equiv and goals groups of A1 (goals of the groups left out not judged)
+     - a1_gds, a1_compare, equiv_a1; signoff --only frozen,goals,slack,equiv (A1)
+     - +9.3 (sign-off, SS, A1)
+     - 0
+     - +6.1 FF (sign-off, A1)
+     - 0 at the end of global route
+     - 0 router
+     - 106 rerouted nets (goal at most 108), 14 and 30 spare gates, 0 layers below V1 changed
+     - make_signoff_run33.rst

@@ -119,6 +119,11 @@ empty HOME, passed in 37:18 while the whole sign-off run of A1 ran beside it
 with eight jobs, and built the same final DEF, byte for byte, as the build
 of run 30. Its routing check took 1,575 s. Its time alone was not measured.
 
+A run of .ci/run on a clean clone of commit 9365a3c was started beside A1's
+whole sign-off run of run 33 and stopped after 9 minutes, when the machine's
+free memory fell under 2.5 GB, so that the sign-off run kept its memory. It
+gave no time.
+
 6 Open
 ======
 

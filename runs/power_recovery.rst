@@ -207,7 +207,7 @@ free (run 23), although the flow's count still read no violation on run 22's
 database, so the sign-off electrical group is the check that stands.
 
 3.8 The A1 replay (runs 23 to 25)
---------------------------------
+---------------------------------
 
 Run 23 kept the repeaters of the scan enable trees. The A1 edit then stopped
 on its database, because synthesis and repair had changed what the edit
@@ -395,7 +395,7 @@ passes at 60 and 30 ps only; the passes at 15, 8 and 4 ps were taken back
 whole.
 
 3.12 Threshold recovery: convergence and take-back by shortfall (run 32)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 A copy of the recovery stage that printed each round of run 31 showed why
 those passes were lost. Each round took back the swaps on at most 2,000 late
@@ -451,121 +451,117 @@ the ECO's margin, and the synchronizer stages keep their flops.
 5 Result
 ========
 
-Run 30 is the layout of main: the RTL enables with the four-state fix, the
-placement weight, the tree's skew bound of 45 ps, the routed ECO with its
-hold buffer take-back, and the threshold recovery with its floors and kept
-cells. The figures below come from ``make check_power``, the own checks and
-the flow's reports of that layout, beside those of release 1.0 and of run 25,
-the layout that main held before.
+Release 1.1 is the layout of run 32 (commit e43b9cd), which run 33, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone, rebuilt byte for byte
+(Run 33: make signoff of release 1.1). It holds the RTL enables with the
+four-state fix and the stream reader's defined count, the placement weight,
+the tree's skew bound of 45 ps, the routed ECO with its hold buffer
+take-back, and the threshold recovery with its floors, kept cells and
+take-back by shortfall. The figures below come from ``make check_power``,
+the own checks and the flow's reports, beside those of release 1.0 and of
+run 30, the layout that main held before.
 
 =================================== ================ ================ ================
-Figure                              Release 1.0      Run 25           Run 30
+Figure                              Release 1.0      Run 30           Release 1.1
+                                                                      (run 33)
 =================================== ================ ================ ================
-standard cells, full load, SS       82.98 mW         74.53 mW         73.72 mW
-  sequential                        26.93 mW         22.91 mW         22.39 mW
-  combinational                     35.22 mW         34.32 mW         33.55 mW
-  clock network                     20.83 mW         17.30 mW         17.78 mW
-leakage, full load, SS              2.48 mW          1.40 mW          1.47 mW
-idle                                6.38 mW (7.69%)  5.05 mW (6.78%)  5.19 mW (7.04%)
-flop clock duty, full load          0.380            0.316            0.315
-clk buffers and clock gates         806 and 2,117    606 and 2,220    700 and 2,220
-clk latency, SS, min / mean / max   53.9 / 434.2 /   57.5 / 416.6 /   65.4 / 427.0 /
-                                    457.8 ps         448.0 ps         461.4 ps
-skew over registers, SS             38.9 ps          53.8 ps          56.0 ps
-port registers from the mean, SS    -23.3 to 15.9 ps -8.9 to 10.0 ps  -18.1 to 22.8 ps
-hold cells                          5,486            4,961            4,573
-SLVT share                          15.85%           8.17%            9.01%
-cells by threshold, L / R / SL      59,536 / 45,886  33,722 / 82,203  34,510 / 79,850
-                                    / 19,858         / 10,320         / 11,320
-spare cells                         2.58%            2.57%            2.57%
-utilization placed                  62.5%            62.7%            62.8%
-setup, SS, flow's extraction        +9.3 ps          +2.0 ps          +6.8 ps
-hold, FF, flow's extraction         +8.1 ps          +6.6 ps          +7.1 ps
-=================================== ================ ================ ================
-
-The whole sign-off run of run 30, with the record renewed (``signoff run
-signoff/milos_ece.toml -j 8 --record`` at commit c0f37b1), gave SIGNOFF PASS
-with 28 groups passing, the goal of standard-cell power among them. Its
-figures beside those of release 1.0 (run 16) and run 25 are these.
-
-=================================== ================ ================ ================
-Figure                              Release 1.0      Run 25           Run 30
-=================================== ================ ================ ================
-power_mw                            299.17 mW        294.02 mW        293.93 mW
-macro_power_mw                      249.02 mW        248.99 mW        249.03 mW
-standard cells (goal at most 45.1)  50.15 mW         45.03 mW         44.90 mW
-  clock / combinational /           13.89 / 19.93 /  11.89 / 19.13 /  12.27 / 18.87 /
-  sequential                        16.33 mW         14.01 mW         13.76 mW
-setup, func, SS                     +20.6 ps         +3.5 ps          +6.5 ps
-hold, func, SS and FF               +25.5, +7.6 ps   +18.6, +6.2 ps   +22.6, +6.9 ps
-hold, shift, FF                     not read         not read         +6.6 ps
-setup, shift, SS                    +512.8 ps        +479.6 ps        +485.2 ps
-port registers from the mean        23.8 ps          10.9 ps          22.1 ps
-clock slew at registers, TT         44.5 ps          42.9 ps          40.8 ps
-clock_latency_ns, clock_skew_ns     0.391, 0.049     0.380, 0.045     0.392, 0.057
-static drop, VSS                    2.66%            2.64%            2.65%
-cell area                           21,449 um2       21,530 um2       21,478 um2
+standard cells, full load, SS       82.98 mW         73.72 mW         73.79 mW
+  sequential                        26.93 mW         22.39 mW         22.33 mW
+  combinational                     35.22 mW         33.55 mW         33.94 mW
+  clock network                     20.83 mW         17.78 mW         17.52 mW
+leakage, full load, SS              2.48 mW          1.47 mW          1.35 mW
+idle                                6.38 mW (7.69%)  5.19 mW (7.04%)  5.13 mW (6.95%)
+clk buffers and clock gates         806 and 2,117    700 and 2,220    642 and 2,220
+clk latency, SS, min / mean / max   53.9 / 434.2 /   65.4 / 427.0 /   56.2 / 411.0 /
+                                    457.8 ps         461.4 ps         443.2 ps
+skew over registers, SS             38.9 ps          56.0 ps          51.1 ps
+port registers from the mean, SS    -23.3 to 15.9 ps -18.1 to 22.8 ps -13.3 to 22.6 ps
+hold cells                          5,486            4,573            4,800
+SLVT share                          15.85%           9.01%            7.99%
+cells by threshold, L / R / SL      59,536 / 45,886  34,510 / 79,850  34,761 / 81,338
+                                    / 19,858         / 11,320         / 10,075
+spare cells                         2.58%            2.57%            2.58%
+utilization placed                  62.5%            62.8%            62.8%
+setup, SS, flow's extraction        +9.3 ps          +6.8 ps          +9.0 ps
+hold, FF, flow's extraction         +8.1 ps          +7.1 ps          +6.6 ps
 =================================== ================ ================ ================
 
-The run's group lines::
+The sign-off command's whole runs: release 1.0's (run 16), run 30's
+(``--record``, commit c0f37b1) and release 1.1's A0 run within run 33
+(``--release``), which gave SIGNOFF PASS with 29 groups, its figures
+compared with runs/signoff.csv.
 
-   PASS  lock, size, design, structure, bench, coverage, crossings, grid,
-         equiv, placement, lvs, macros, rtl, electrical, parasitics, slack,
-         corners, power, ir, drc, gatesim, mutants, exceptions, constrained,
-         clocks, sdc, routing, goals
-   N/A   frozen, antenna, rebuilt, levels, faults, record (38 figures written)
-   SIGNOFF PASS milos_ece: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+=================================== ================ ================ ================
+Figure                              Release 1.0      Run 30           Release 1.1
+                                                                      (run 33)
+=================================== ================ ================ ================
+power_mw                            299.17 mW        293.93 mW        293.80 mW
+macro_power_mw                      249.02 mW        249.03 mW        249.05 mW
+standard cells (goal at most 45.1)  50.15 mW         44.90 mW         44.75 mW
+  clock / combinational /           13.89 / 19.93 /  12.27 / 18.87 /  12.09 / 18.98 /
+  sequential                        16.33 mW         13.76 mW         13.69 mW
+setup, func, SS                     +20.6 ps         +6.5 ps          +9.3 ps
+hold, func, SS and FF               +25.5, +7.6 ps   +22.6, +6.9 ps   +22.1, +6.6 ps
+hold, shift, FF                     not read         +6.6 ps          +6.6 ps
+setup, shift, SS                    +512.8 ps        +485.2 ps        +496.9 ps
+port registers from the mean        23.8 ps          22.1 ps          18.2 ps
+clock slew at registers, TT         44.5 ps          40.8 ps          44.9 ps
+clock_latency_ns, clock_skew_ns     0.391, 0.049     0.392, 0.057     0.373, 0.063
+static drop, VDD and VSS            2.29%, 2.66%     2.27%, 2.65%     2.27%, 2.65%
+cell area                           21,449 um2       21,478 um2       21,420 um2
+=================================== ================ ================ ================
 
-The worst setup path at SS is u_wr.g_lane[4].u_lane.start_fill[3] to
-u_wr.u_output.queue_data[0][48] (+6.5 ps), and the worst hold at FF is
-fab_wr_tdata[28] to u_wr.u_ingest.beat[28] in shift (+6.6 ps). The mutant
-check passed with survivors 22, 92, 93 and 99. The netlist of run 30 is
-proved equal to the RTL (``make equiv``), the four-state run of it passes on
-all three seeds, and the own checks pass (SLVT 9.01%, spares 2.57% in all 88
-squares, utilization 62.8%, every clock tree row within its limits).
+The A0 run's group lines in run 33::
 
-The abstract that ``make handoff_views`` writes for run 30 has the size, pin
-names, directions, layers and shapes of release 1.0's, which the build of
-this machine wrote from the layout that runs 11 to 16 rebuilt byte for byte::
+   PASS  lock, size, placement, structure, bench, design, grid, coverage,
+         equiv, macros, lvs, power, crossings, electrical, parasitics,
+         slack, corners, gatesim, rtl, drc, ir, mutants, exceptions, clocks,
+         constrained, sdc, routing, goals, record
+   N/A   frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS milos_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-   reference .../handoff/milos_ece.lef: size 186.354 x 277.56 um, 1153 pins, 1195 shapes on M4 M5 M8 M9
-   candidate build/flow/handoff/milos_ece.lef: size 186.354 x 277.56 um, 1153 pins
-   compare_lef: size, pin names, directions, uses, layers and shapes are equal
+The worst setup path at SS is u_rd.u_reader.r_head to
+u_rd.u_refill.stage_window[10][1] (+9.3 ps), and the worst hold at FF is
+u_wr.u_output.queue_data[0][2] to u_wr.u_output.mc_wr_tdata[38] (+6.6 ps,
+func and shift). The mutant check passed with survivors 22, 92, 93 and 99.
+The final netlist is proved equal to the RTL (``make equiv``), the four-state
+run of it passes on all three seeds, and the own checks pass.
 
-``make lef_compare_bad`` shows that a copy with one pin renamed is refused.
+Against the targets of release 1.1: standard cells at full load 73.79 mW
+against at most 74.7 mW (11.1% below 82.98 mW); the sign-off goal 44.75 mW
+against at most 45.1 mW; leakage 1.35 mW, 45.6% below 2.48 mW (target at
+least 30%); idle 5.13 mW against 1.0's 6.38 mW; every target of the
+specification within its limit in the A0 run above; the abstract equal to
+1.0's (section 3.12); and A1 replayed with its hold at FF at +6.1 ps (target at least +2 ps),
+but its whole run in run 33 failed the goal of at most 108 rerouted nets
+with 109, so release 1.1 is not signed off.
 
 6 Open
 ======
 
 Release 1.1 is not signed off, and these items stand.
 
-- The release run of 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a
-  clean checkout, A0 and A1) is not made.
-- A1's equiv group fails on one register, listed in signoff/pending::
+- A1 in run 33 failed the goal of at most 108 rerouted nets with 109. The
+  edit now takes spares from fewer squares and reroutes 106 nets on the same
+  layout (commit b5386bd); the release run on main is not made.
 
-     fail registers: 1 of 27699 registers' next states differ from the synthesised netlist: u_rd.u_reader.fifo_count[2]
-
-  The A1 layout keeps A0's logic for it, and the check compares it with the
-  synthesis of the patched RTL. A miter of the two syntheses' next-state
-  logic of fifo_count[2], over the same 94 register outputs, finds values where they
-  differ, although the stream reader's RTL is the same in both. The reader
-  reads count_after[row_pops], which has three entries, and row_pops can be
-  3 in its type though the parser never sends 3, so the RTL leaves the count
-  unknown there and each synthesis may choose. That is the likely cause, not
-  proved. The rtl group proves the A1 layout equal to the patched RTL. An
-  RTL index kept within range would remove the unknown, and would need A0 to
-  be synthesized and laid out again.
-- The size of the clock tree still follows the placement, within 707 to 915
-  buffers over four placements at the skew bound of 45 ps (section 3.9), and
-  the power targets are met with 0.98 mW at full load and 0.20 mW in the
-  sign-off command's power to spare on run 30.
+- The size of the clock tree still follows the placement: at the skew bound
+  of 45 ps the four placements of section 3.9 gave 707 to 915 buffers, run
+  30 700 and run 32 642, and
+  the power targets are met with 0.91 mW at full load and 0.35 mW in the
+  sign-off command's power to spare in release 1.1.
 - The flow's extraction reads setup up to 5.5 ps better than sign-off's, which
   the recovery's 6 ps reserve covers only as far as run 28 showed. A0's setup
-  at sign-off is far below release 1.0's +20.6 ps, because the recovery
-  spends the slack down to its floors.
-- The three passes of the recovery at 15, 8 and 4 ps were taken back whole in
-  runs 29 and 30, because a path stayed more than 0.5 ps under its floor
-  after the take-back of swaps on and beside late paths, so the leakage that
-  they would save is not saved. Which path held them was not read.
+  at sign-off (+9.3 ps) is far below release 1.0's +20.6 ps, because the
+  recovery spends the slack down to its floors.
+- The share of 0.2 that the take-back by shortfall assumes for a cell's delay
+  gain from the next higher threshold is a figure of judgement, not read from
+  the libraries cell by cell; where it is too low for a path, the next round
+  takes more cells back.
+- The stream reader's count change is not proved to keep A0's function: the
+  comparison with the reader before it ended INCONCLUSIVE on the unknown bit,
+  and the refill's bound on row_pops was not proved (specification, section
+  14). The bench and the proof of the final netlist against the changed RTL
+  pass.
 - The flow's slew count did not see the 19 pins of run 22 that sign-off
   found, so the sign-off electrical group is the check of slews.
