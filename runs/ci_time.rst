@@ -124,6 +124,11 @@ whole sign-off run of run 33 and stopped after 9 minutes, when the machine's
 free memory fell under 2.5 GB, so that the sign-off run kept its memory. It
 gave no time.
 
+A run of .ci/run on a clean clone of commit 78f0331 (release 1.1's flow
+with the simulation time limit and the A1 edit's spare choice), with an
+empty HOME and alone on the machine, passed in 36:34 with exit 0; its
+routing check took 1,578 s.
+
 6 Open
 ======
 
