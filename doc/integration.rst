@@ -92,6 +92,13 @@ reg_clk     4.0 ns    register port, mode func
 both        10 ns     scan shift, mode shift
 =========== ========= ============================================
 
+Either clock may run at its rated period or slower, at any ratio. The minimum
+rst_n is then the longer of 32 clk cycles and 1.5 times three cycles of each
+clock, and the 140 ns bounds of the Milos-ECE interface specification grow by
+the larger ratio of a clock's period to its rated one. reg_clk may stop while
+both resets are high. The core keeps its configuration, and status and events
+wait until reg_clk runs again.
+
 Both resets are asynchronous inputs, active low, and synchronized inside the
 block. Each must stay low for at least the time below. Note that every
 handshake output of a reset domain is low while its reset is active.

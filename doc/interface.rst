@@ -107,7 +107,7 @@ mc_rd               more than 128 beats               first 128 passed as raw,
 =================== ================================= =========================
 
 A coded block with corrupt contents still gives 128 fabric beats, whose
-exponents are not specified.
+contents are not specified.
 
 3 Register port
 ===============
@@ -131,6 +131,7 @@ reg_rdata unchanged.
 reg_rst_n is synchronized into reg_clk, so reg_ack is cleared and requests stop
 being taken from the third rising edge after reg_rst_n falls. The first request
 after the reset is taken on the fourth rising edge after reg_rst_n rises.
+reg_rdata is not specified from reg_rst_n until the first read after it.
 
 3.2 Registers
 -------------
@@ -159,6 +160,9 @@ Address Name      Access Reset       Fields
 READY is 1 when the core has completed a configuration transfer since the end of
 its last rst_n. The counters count on the core side, wrap at 65,536, restart at
 zero after rst_n, and are copied to the register side by the status crossing.
+WR_COUNT counts a block at its last mc_wr beat. RD_COUNT counts a block when
+its last step is decoded or its last raw row is read, which can be before its
+last fab_rd beat.
 The register side's copies of READY, the counters and RD_WORDS lag the core by
 up to one round trip of the crossing, so READY can read 1 during rst_n, and the
 copies read zero after reg_rst_n until the first status transfer. Error events
@@ -233,8 +237,9 @@ Register  Address  Bit   Reset     Cleared by
 STATUS    0x0C     2     0         a write with bit 2 set, reg_rst_n, or rst_n
 ========= ======== ===== ========= =======================================================
 
-A write with bit 2 at 0 leaves it unchanged. The bit reads 0 while READY reads
-0, so it is 0 before the first access after reg_rst_n is accepted. After rst_n
+A write with bit 2 at 0 leaves it unchanged. The bit is cleared one reg_clk
+cycle after READY falls to 0, and a read in that cycle can still show it at 1,
+so it is 0 before the first access after reg_rst_n is accepted. After rst_n
 it is cleared by the first status transfer after the reset, at most 140 ns
 after rst_n rises, and until then it may still read 1. An error in a block that completes before rst_n falls can be lost with
 the reset.

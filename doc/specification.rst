@@ -111,8 +111,8 @@ A value is coded as follows.
 =================================== =========================================
 Case                                Bits sent
 =================================== =========================================
-L(bin) > 0                          the code of its bin, L(bin) bits
-L(bin) = 0                          the escape code, L(63) bits, then the
+bin 0 to 62 with L(bin) > 0         the code of its bin, L(bin) bits
+bin 63, or L(bin) = 0               the escape code, L(63) bits, then the
                                     8-bit exponent, most significant bit first
 =================================== =========================================
 
@@ -148,8 +148,8 @@ earliest bit is bit 31.
 
 A decoder lane holds the bits of its string in a buffer. Before step 0 it takes
 words until it holds at least T = 48 bits, which is two words when p(l) <= 16
-and three otherwise. Pad bits are not counted as held. After each step it takes
-one more word when it holds fewer than 48 bits and has words left. The words
+and three otherwise. Pad bits are not counted as held. After each step but the
+last it takes one more word when it holds fewer than 48 bits and has words left. The words
 taken before step 0 are the lane's starting words, S(l) of them (2 or 3).
 
 Held bits never exceed 79 after a take, and a value takes at most 16 bits, so
@@ -232,8 +232,11 @@ and 0 for bin 62.
 A window that is at or above lim(8) matches no code, which only a corrupt
 block can give. A lane that has taken all its words reads zeros past the end of
 its string, and a stream that ends early reads as zero words, so every coded
-block ends after 128 steps with 128 fabric beats and tlast on the last. The
-contents of those beats are not specified for a corrupt block.
+block ends after 128 steps with 128 fabric beats and tlast on the last. A
+corrupt block gives beats whose contents are not specified. Such a window, or
+a table with a length above 8 or a Kraft sum above 1, consumes an unspecified
+number of bits, so the words taken are then not specified either. WORD_ERR
+still compares the two values that RD_WORDS shows.
 
 3 Interfaces
 ============
@@ -268,6 +271,10 @@ both        10 ns     scan shift (mode shift)
 Each direction runs on its own branch of clk, stopped by a root clock gate next
 to the clock pin. The branches are clk_wr and clk_rd. The SRAM clock pins are
 on taps of ungated clk, and each SRAM's chip enable selects its cycles.
+
+Either clock may run at its rated period or slower, at any ratio. reg_clk may
+stop while both resets are high. The core keeps its configuration, and status
+and events wait until reg_clk runs again.
 
 4.2 Modes
 ---------
@@ -309,6 +316,11 @@ rst_n       32 clk cycles (21.8 ns)        both paths, wake logic, core side of
 reg_rst_n   8 reg_clk cycles (32 ns)       every register, register side of
                                            both crossings
 =========== ============================== ====================================
+
+With a clock slower than its rated period, the minimum rst_n is the longer of
+32 clk cycles and 1.5 times three cycles of each clock, and the 140 ns bounds
+of the Milos-ECE interface specification grow by the larger ratio of a clock's
+period to its rated one.
 
 4.4 A reset of one domain alone
 -------------------------------
@@ -399,7 +411,8 @@ beats and the table beat, so the memory side keeps up.
 A write block is the beats up to and including TLAST. A block of exactly 128
 beats is coded or stored raw. A block whose TLAST comes early, or that has no
 TLAST on beat 128, is dropped whole, the beats after beat 128 are dropped up to
-and including TLAST, and the sticky error WR_FRAME is set. The next beat then
+and including TLAST, and the sticky error WR_FRAME is set. The bit is set at an
+early TLAST, or at beat 128 when that beat has no TLAST. The next beat then
 starts a new block.
 
 6 Read path
@@ -469,7 +482,8 @@ escapes can be denser.
 A block of more than 128 beats is cut at 128 and sent as a raw block, the rest
 is dropped up to and including TLAST, and the sticky error RD_FRAME is set. A
 block of fewer than 76 beats cannot be coded, and is dropped whole with RD_FRAME
-set. A coded block whose contents are corrupt still ends after 128 steps.
+set. The bit is set at an early TLAST, or at beat 128 when that beat has no
+TLAST. A coded block whose contents are corrupt still ends after 128 steps.
 
 7 Memories
 ==========
@@ -495,8 +509,8 @@ lane code tables            fakeregfile_64x64      16    one read, one masked
 The register port is a request and acknowledge interface on reg_clk, given in
 full in the Milos-ECE interface specification. Configuration crosses into clk
 and status crosses back through handshakes with held data, which repeat
-continuously, so a register write takes effect in the core within one round
-trip of the crossing.
+continuously, so a register write reaches the core within the bound given in
+the Milos-ECE interface specification, section 3.3.
 
 9 Floorplan
 ===========
@@ -596,15 +610,15 @@ Interface           Outside     Inside       Rule
 =================== =========== ============ ==================================
 ``fab_*``           270 ps      410 ps       register at the pin, no logic
 ``mc_*``            340 ps      340 ps       register at the pin, no logic
-``reg_*``           1.8 ns      2.2 ns       register at the pin
+``reg_*``           1.8 ns      2.2 ns       decoded in the access cycle
 every port, shift   4.0 ns      6.0 ns       scan shift at 100 MHz
 =================== =========== ============ ==================================
 
 An incoming tready cannot wait for a register, because the source must be
 free to change its beat on the edge on which one transfers. On mc_wr and
 fab_rd the tready pin therefore drives the load enable of the output registers,
-beside a port register that the rest of the logic uses. Every other input is
-captured by a register at its pin before any logic.
+beside a port register that the rest of the logic uses. Every other stream
+input is captured by a register at its pin before any logic.
 
 Every register on a port path must lie within 34 ps (5% of the period) of the
 mean arrival, so the clock tree balances both gated branches and the ungated
@@ -755,7 +769,9 @@ rate, but the last mc_wr beat of a block comes 19 cycles later than in the RTL
 -------------------
 
 The read path sustains a beat a cycle when every lane's codes average 8 bits or
-less over every 5 consecutive steps. The condition is per lane, because lanes
+less over every 5 consecutive steps, while each block has arrived on mc_rd by
+the time the decoder ends the one before it. A block that arrives later delays
+the blocks behind it. The condition is per lane, because lanes
 that burst out of step stall even when the 16-lane average stays at 8 bits. A
 denser escape run costs about (run bits - 8 x run values)/128 cycles, less 1 to
 2 cycles that the lane buffers absorb.
