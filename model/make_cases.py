@@ -311,6 +311,187 @@ def case_tmax(m):
 
 
 # --------------------------------------------------------------------------
+# Escape totals of real escapes and moved bins
+# --------------------------------------------------------------------------
+
+def escape_pairs(rng, m, count, above=False):
+    # bin 63 from above the maximum or from more than 61 below it
+    pairs = []
+    for _ in range(count):
+        if above or rng.random() < 0.5:
+            pairs.append((rng.randrange(m + 1, 255), 1))
+        else:
+            pairs.append((rng.randrange(1, m - 61), 1))
+    return pairs
+
+
+def moved_pairs(m, total, first_bin):
+    # bins of 7 values and one remainder, all moved into the escape
+    pairs = []
+    b = first_bin
+    while total > 0:
+        count = min(7, total)
+        pairs.append((m - b, count))
+        total -= count
+        b += 1
+    return pairs
+
+
+def bin_pairs(m, counts, first_bin):
+    return [(m - first_bin - k, c) for k, c in enumerate(counts)]
+
+
+def escape_length(total):
+    return min(fmt.MAX_LENGTH, max(1, 11 - fmt.msb(total)))
+
+
+# c(63) and moved values whose total E lies just below a step of the escape
+# length, so that E + c(63) would give a shorter escape code
+ESCAPE_STEPS = [
+    (1, 14),
+    (2, 29),
+    (4, 123),
+    (5, 250),
+    (6, 54),
+    (7, 21),
+]
+
+# No block with c(63) from 1 to 7 has a size register above 15,989, so only
+# the A1 limit lies within reach of the escape total. Each row gives c(63),
+# the moved values, the 5-bit and 6-bit bin counts and the size register.
+A1_EDGE_BLOCKS = [
+    (7, 93, [99] * 4, [62] * 23 + [63] * 2, 14336),
+    (7, 245, [121] * 7 + [120] * 3, [59] * 9 + [58], 14337),
+]
+
+
+def case_escape_total(rng):
+    m = 150
+    blocks = []
+    registers = []
+    steps = []
+
+    # E = 14 from three escapes and four moved bins, L(63) = 8
+    pairs = [(200, 3), (140, 5), (139, 2), (138, 3), (137, 1), (150, 100), (0, 1934)]
+    blocks.append(counts_block(pairs, rng))
+    registers.append(4402)
+
+    # E = 252, L(63) = 4, raw in A1 only
+    pairs = [(m - b, 7) for b in range(35)] + escape_pairs(rng, m, 7, above=True)
+    pairs += bin_pairs(m, [111] * 8 + [110] * 2, 35)
+    pairs += bin_pairs(m, [63] * 6 + [62] * 5, 45)
+    blocks.append(counts_block(pairs, rng))
+    registers.append(14436)
+
+    # Escape length steps
+    for escapes, moved in ESCAPE_STEPS:
+        pairs = escape_pairs(rng, m, escapes) + moved_pairs(m, moved, 10)
+        pairs += [(m - 1, 300), (m - 2, 100), (m - 3, 40), (m - 4, 9)]
+        blocks.append(counts_block(pairs, rng, fill=m))
+        registers.append(None)
+        steps.append(len(blocks) - 1)
+
+    # E = 63 with the zero bin among the moved bins
+    pairs = escape_pairs(rng, m, 3) + [(0, 5)] + moved_pairs(m, 55, 10)
+    pairs += [(m - 1, 500), (m - 2, 200), (m - 3, 60), (m - 4, 12)]
+    blocks.append(counts_block(pairs, rng, fill=m))
+    registers.append(None)
+    steps.append(len(blocks) - 1)
+
+    # A1 limit
+    for escapes, moved, five_bit, six_bit, register in A1_EDGE_BLOCKS:
+        pairs = escape_pairs(rng, m, escapes)
+        pairs += bin_pairs(m, five_bit, 0)
+        pairs += bin_pairs(m, six_bit, len(five_bit))
+        pairs += moved_pairs(m, moved, len(five_bit) + len(six_bit))
+        blocks.append(counts_block(pairs, rng))
+        registers.append(register)
+
+    # four escapes and no moved bin, at the A1 limit
+    pairs = escape_pairs(rng, m, 4)
+    pairs += bin_pairs(m, [62] * 11 + [61] * 18 + [30] * 3 + [29] * 6, 0)
+    blocks.append(counts_block(pairs, rng))
+    registers.append(14336)
+
+    # c(63) of 9 and of 0 with moved bins
+    pairs = escape_pairs(rng, m, 9) + moved_pairs(m, 7, 10) + [(m - 1, 200), (0, 300)]
+    blocks.append(counts_block(pairs, rng, fill=m))
+    registers.append(None)
+    pairs = moved_pairs(m, 16, 10) + [(m - 1, 200), (0, 300)]
+    blocks.append(counts_block(pairs, rng, fill=m))
+    registers.append(None)
+
+    for k, beats in enumerate(blocks):
+        details = fmt.encode_details(beats, m)
+        assert registers[k] is None or details.size_register == registers[k], (k, details.size_register)
+        escapes = details.counts[fmt.ESCAPE_BIN]
+        total = details.escape_total
+        assert k not in steps or escape_length(total) != escape_length(total + escapes), k
+    return blocks, m
+
+
+# --------------------------------------------------------------------------
+# Coded blocks queued on the read path
+# --------------------------------------------------------------------------
+
+QUEUED_TMAX = 150
+QUEUED_RUN = 64
+QUEUED_BINS = 51
+
+
+def queued_block(rng, m, first_step, early_lanes=()):
+    # From first_step on, 64 steps of 7-bit codes with a step of 12-bit
+    # escapes every fifth step, and 1-bit zeros elsewhere. A lane in
+    # early_lanes has a zero in place of its last 7-bit value. Its string
+    # is then 571 bits long, not 577, and it takes a word after step 0 when
+    # the escape step is step 0. Its bins then stop at 49, so that each
+    # still holds 16 values or more.
+    if early_lanes:
+        pool = [m - b for b in range(QUEUED_BINS - 1) for _ in range(fmt.LANES)]
+        pool += [m - b for b in range(fmt.LANES - len(early_lanes))]
+    else:
+        pool = [m - b for b in range(QUEUED_BINS) for _ in range(fmt.LANES)]
+    rng.shuffle(pool)
+
+    exponents = []
+    for s in range(fmt.STEPS):
+        for l in range(fmt.LANES):
+            if not first_step <= s < first_step + QUEUED_RUN:
+                exponents.append(0)
+            elif (s - first_step) % 5 == 0:
+                exponents.append(rng.randrange(m + 1, 255))
+            elif s == first_step + QUEUED_RUN - 1 and l in early_lanes:
+                exponents.append(0)
+            else:
+                exponents.append(pool.pop())
+    assert not pool
+    return exponent_block(exponents, rng)
+
+
+# Each group of five blocks is offered after an idle spell. The fourth block
+# of the second and third group has 12 and 15 lanes that take a word after
+# step 0, where the first group has none.
+QUEUED_STARTS = (1, 52, 12, 0, 30)
+QUEUED_EARLY_LANES = (0, 12, 15)
+
+
+def case_queued_rate(rng):
+    m = QUEUED_TMAX
+    blocks = []
+    for early in QUEUED_EARLY_LANES:
+        for first_step in QUEUED_STARTS:
+            lanes = rng.sample(range(fmt.LANES), early) if first_step == 0 else []
+            blocks.append(queued_block(rng, m, first_step, lanes))
+    for beats in blocks:
+        details = fmt.encode_details(beats, m)
+        assert details.coded and details.lengths[fmt.ESCAPE_BIN] == 4
+        for lane in details.lanes:
+            bits = [len(b) for b in lane.step_bits]
+            assert max(sum(bits[s:s + 5]) for s in range(fmt.STEPS - 4)) <= 40
+    return blocks, m
+
+
+# --------------------------------------------------------------------------
 # Writing and checking
 # --------------------------------------------------------------------------
 
@@ -326,6 +507,8 @@ CASES = [
     ("tmax_edges_61", case_tmax(61)),
     ("tmax_edges_62", case_tmax(62)),
     ("tmax_edges_255", case_tmax(255)),
+    ("escape_total", case_escape_total),
+    ("queued_rate", case_queued_rate),
 ]
 
 
