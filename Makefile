@@ -74,6 +74,7 @@ lint:
 -include tb/fourstate.mk
 -include tb/scan/scan.mk
 -include tb/power/power.mk
+-include tb/unit/unit.mk
 include tools/equiv.mk
 include eco/eco.mk
 

@@ -51,6 +51,17 @@ a1_unit: a1_design
 	$(SIM) $(SIM_FLAGS) --top ece_control_tb --seed 1 -v $(CELL_MODELS) $(A1_RTL) \
 	  $(A1_DIR)/tb/unit/ece_control_tb.sv > $(A1_DIR)/bench/unit_control.log 2>&1
 	grep -qx 'BENCH PASS' $(A1_DIR)/bench/unit_control.log || { tail -n 5 $(A1_DIR)/bench/unit_control.log; exit 1; }
+	$(SIM) $(SIM_FLAGS) --top ece_wr_path_tb --seed 1 -v $(CELL_MODELS) $(A1_RTL) $(A1_DIR)/tb/unit/ece_wr_path_tb.sv \
+	  $(A1_DIR)/tb/macros/*.sv $(A1_DIR)/tb/cells/*.sv +case=escape_total +dir=$(A1_DIR)/tests/cases \
+	  > $(A1_DIR)/bench/unit_escape_total.log 2>&1
+	$(SIM) $(SIM_FLAGS) --top ece_rd_rate_tb --seed 1 -v $(CELL_MODELS) $(A1_RTL) $(A1_DIR)/tb/unit/ece_rd_rate_tb.sv \
+	  $(A1_DIR)/tb/macros/*.sv $(A1_DIR)/tb/cells/*.sv +case=queued_rate +group=5 +dir=$(A1_DIR)/tests/cases \
+	  > $(A1_DIR)/bench/unit_queued_rate.log 2>&1
+	status=0; \
+	for run in unit_escape_total unit_queued_rate; do \
+	  grep -qx 'BENCH PASS' $(A1_DIR)/bench/$$run.log || { tail -n 5 $(A1_DIR)/bench/$$run.log; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
