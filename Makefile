@@ -112,20 +112,21 @@ layout_flow: model_check synth placed early_placed routed
 # run four at a time.
 ci:
 	$(MAKE) -j 3 signoff_ci layout_flow
-	$(MAKE) -j 4 layout_ci own_checks equiv
+	$(MAKE) -j 4 layout_ci own_checks equiv unit
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # From a clean checkout: synthesis, layout to GDS, the views for integration,
-# the own checks, the four-state reset run of the final netlist, the proof of
-# the surviving mutant and the whole sign-off run of both steppings.
+# the own checks, the unit runs, the four-state reset run of the final
+# netlist, the proof of the surviving mutant and the whole sign-off run of
+# both steppings.
 # SIGNOFF_FLAGS=--record renews their rows of runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: synth routed handoff
-	$(MAKE) -j 4 own_checks equiv fourstate_netlist fourstate_netlist_bad equiv_survivors equiv_survivors_bad
+	$(MAKE) -j 4 own_checks equiv unit fourstate_netlist fourstate_netlist_bad equiv_survivors equiv_survivors_bad
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) signoff_a1

@@ -384,18 +384,17 @@ def simulate_read(timings, threshold=fmt.TAKE_THRESHOLD, rows_in_flight=ROWS_IN_
         pops = 0
         given = []
         parked = current < count and started[current] and not coded[current]
+        # a coded block's first step is taken in the cycle that shows its first row
         if parse_mode == "none" and view and view[0].index == 0:
             if view[0].raw:
                 if parked:
                     parse_mode = "raw"
             else:
-                parse_mode = "start"
-        elif parse_mode == "start":
-            parse_mode = "coded"
-            parse_step = 0
-            offset = timings[parse_block].pad_words % fmt.BEAT_WORDS
-            carry = None
-            past_end = False
+                parse_mode = "coded"
+                parse_step = 0
+                offset = timings[parse_block].pad_words % fmt.BEAT_WORDS
+                carry = None
+                past_end = False
         if parse_mode == "raw" and view and view[0].raw:
             row = view[0]
             raw_at[(row.block, row.index)] = cycle + RAW_LATENCY

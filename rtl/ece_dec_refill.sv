@@ -119,6 +119,17 @@ module ece_dec_refill (
   // Window of the next sixteen stream words
   // --------------------------------------------------------------------------
 
+  // The parse takes the first step of a coded block in the cycle that shows
+  // its first row. step, carry and past_end are zero outside a coded block,
+  // so only the offset and the tag need the new block's values.
+  logic       start;
+  logic [2:0] offset_now;
+  logic       tag_now;
+
+  assign start      = (mode == NONE) & rows_valid[0] & row_first & ~row_raw;
+  assign offset_now = start ? row_pad : offset;
+  assign tag_now    = start ? ~tag : tag;
+
   logic [31:0] window [WINDOW];
   logic        words_ready;
 
@@ -127,7 +138,7 @@ module ece_dec_refill (
       logic [4:0] position;
       logic [1:0] row;
 
-      position  = 5'(offset) + 5'(i);
+      position  = 5'(offset_now) + 5'(i);
       row       = position[4:3];
       window[i] = rows_data[256 * row + 32 * (7 - int'(position[2:0])) +: 32];
       if (past_end || (row != 2'd0 && rows_last[0]) || (row == 2'd2 && rows_last[1])) begin
@@ -192,7 +203,7 @@ module ece_dec_refill (
   logic [4:0] count_second;
   logic [4:0] used;
 
-  assign coded     = mode == CODED;
+  assign coded     = (mode == CODED) | start;
   assign last_step = step == 7'd127;
   assign has_mask  = last_step | (mask_count != 3'd0);
   assign go        = coded & words_ready & (carry | (has_mask & room_one));
@@ -263,7 +274,7 @@ module ece_dec_refill (
   logic       block_done;
 
   // Rows of the next block are never taken for words of this one
-  assign offset_sum = 6'(offset) + 6'(used);
+  assign offset_sum = 6'(offset_now) + 6'(used);
   assign crossed    = offset_sum[4:3];
   assign coded_pops = (!go || past_end) ? 2'd0 :
                       (rows_last[0] && crossed != 2'd0) ? 2'd1 : crossed;
@@ -280,7 +291,7 @@ module ece_dec_refill (
     case (mode)
       CODED:   row_pops = coded_pops;
       FLUSH:   row_pops = 2'(rows_valid[0]);
-      default: row_pops = 2'(raw_go);
+      default: row_pops = start ? coded_pops : 2'(raw_go);
     endcase
   end
 
@@ -295,13 +306,15 @@ module ece_dec_refill (
     end else begin
       case (mode)
         NONE: begin
-          if (rows_valid[0] && row_first && !row_raw) begin
-            mode     <= CODED;
-            step     <= '0;
-            carry    <= 1'b0;
-            offset   <= row_pad;
-            past_end <= 1'b0;
-            tag      <= ~tag;
+          if (start) begin
+            mode   <= CODED;
+            offset <= go ? offset_sum[2:0] : row_pad;
+            carry  <= go & ~double & many;
+            step   <= go ? (double ? 7'd2 : 7'd1) : 7'd0;
+            tag    <= ~tag;
+            if (ends_now) begin
+              past_end <= 1'b1;
+            end
           end else if (raw_go) begin
             mode <= RAW;
           end
@@ -317,9 +330,12 @@ module ece_dec_refill (
           if (ends_now) begin
             past_end <= 1'b1;
           end
-          if (block_done) begin
-            // Rows left over by a corrupt block are dropped
-            mode <= (past_end || ends_now) ? NONE : FLUSH;
+          // Rows left over by a corrupt block are dropped
+          if (block_done && (past_end || ends_now)) begin
+            mode     <= NONE;
+            past_end <= 1'b0;
+          end else if (block_done) begin
+            mode <= FLUSH;
           end
         end
         RAW: begin
@@ -329,7 +345,8 @@ module ece_dec_refill (
         end
         FLUSH: begin
           if (rows_valid[0] && rows_last[0]) begin
-            mode <= NONE;
+            mode     <= NONE;
+            past_end <= 1'b0;
           end
         end
         default: begin
@@ -360,7 +377,7 @@ module ece_dec_refill (
       stage_window    <= window;
       stage_index     <= given_index;
       stage_second_at <= 4'd4 + count_now[0][3:0];
-      stage_tag       <= tag;
+      stage_tag       <= tag_now;
     end
   end
 

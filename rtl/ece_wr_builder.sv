@@ -95,9 +95,11 @@ module ece_wr_builder (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [11:0] count;
+      logic        escape_bin;
       logic        coded;
-      count = read_count[j];
-      coded = !(read_group == 4'd15 && j == 3) && count >= 12'd8;
+      count      = read_count[j];
+      escape_bin = read_group == 4'd15 && j == 3;
+      coded      = !escape_bin && count >= 12'd8;
       casez (count[11:3])
         9'b1????????: length_of[j] = 4'd1;
         9'b01???????: length_of[j] = 4'd1;
@@ -113,7 +115,8 @@ module ece_wr_builder (
         length_of[j] = 4'd0;
       end
       product_of[j] = 12'(count * length_of[j]);
-      escape_of[j]  = (coded || count >= 12'd8) ? 3'd0 : count[2:0];
+      // The escape total starts from c(63), so bin 63 adds nothing here
+      escape_of[j]  = (escape_bin || count >= 12'd8) ? 3'd0 : count[2:0];
     end
   end
 
