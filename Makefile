@@ -112,7 +112,7 @@ layout_flow: model_check synth placed early_placed routed
 # run four at a time.
 ci:
 	$(MAKE) -j 3 signoff_ci layout_flow
-	$(MAKE) -j 4 layout_ci own_checks equiv unit
+	$(MAKE) -j 4 layout_ci own_checks equiv unit model_compare_bad
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -127,6 +127,7 @@ ci:
 SIGNOFF_FLAGS ?=
 
 signoff: synth routed handoff
-	$(MAKE) -j 4 own_checks equiv unit fourstate_netlist fourstate_netlist_bad equiv_survivors equiv_survivors_bad
+	$(MAKE) -j 4 own_checks equiv unit model_compare_bad fourstate_netlist fourstate_netlist_bad \
+	  equiv_survivors equiv_survivors_bad
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) signoff_a1

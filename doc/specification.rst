@@ -466,7 +466,9 @@ one step, or two steps when their taken words add up to eight or fewer and the
 sign-mantissa FIFO has two free places. A step that took more than eight words
 hands out its first eight and the rest in the next cycle. The parse pops up to
 two rows a cycle, and a word that it hands out is in its lane's buffer two
-cycles later, after the refill stage register.
+cycles later, after the refill stage register. The parse takes step 0 of a
+coded block in the cycle in which the block's first row is at the head of its
+view, so a queued block starts one step behind the decoder.
 
 The decoder stalls all lanes while the take FIFO is full, or while a lane that
 still waits for a word holds fewer than 16 bits.
@@ -760,7 +762,7 @@ index 69 on also need the one trailer register.
 
 On the seven workloads of the testbench's workload run, the model gives the first
 fab_rd beat of all 118 read blocks in the same cycle as the RTL, counted from
-the last mc_rd beat of each run's first block. Its write path keeps the RTL's
+the last mc_rd beat of each run's first block (``make model_compare``). Its write path keeps the RTL's
 rate, but the last mc_wr beat of a block comes 19 cycles later than in the RTL
 (20 for some blocks of zeros and typical), so write latencies from the model are
 19 to 20 cycles long.
@@ -820,17 +822,19 @@ which comes from the RAM. The model gives the same first fab_rd beats, and
 129.00 with the read path loaded.
 
 The model's own workloads add escape runs that break the condition. Of its
-1,439 coded lane patterns, 352 lose cycles, and each of them exceeds 8 bits a
+1,439 coded lane patterns, 338 lose cycles, and each of them exceeds 8 bits a
 value in some lane over some 5 consecutive steps. Its worst read figure is
-134.38 cycles a block, for 1,023 escapes from step 0. Its own blocks that
+133.38 cycles a block, for 1,023 escapes from step 0. Its own blocks that
 alternate between raw and coded also read at 129.00 cycles a block.
 
 These figures come from simulation of the listed workloads and patterns. They
 show the condition on those blocks and are not a proof for every block.
 
-A higher take threshold does not help the RTL's parse. At 56 and 64 bits some
-patterns within the condition lose cycles, and the worst workload within it
-reads at 128.30 and 128.80 cycles a block, so the threshold stays at 48 bits.
+A higher take threshold does not help the RTL's parse. At 56 and 64 bits, 142
+and 179 patterns lose cycles, and some of them keep every lane within 8 bits a
+value at every step, so the threshold stays at 48 bits. The worst of the
+model's own workloads within the condition reads at 128.00 cycles a block at
+all three thresholds.
 
 12.3 Buffer depths
 ------------------
@@ -859,15 +863,15 @@ condition. At eight rows they all fall in the first block.
 ===== ============================ ========== ==========================
 Rows  Worst, within the condition  Row waits  Worst, escape runs
 ===== ============================ ========== ==========================
-6     130.60                       21.67      141.62
-7     128.00                       0.54       135.38
-8     128.00                       0.08       134.38
-10    128.00                       0.08       132.38
+6     130.10                       18.38      140.75
+7     128.00                       0.14       134.38
+8     128.00                       0.14       133.38
+10    128.00                       0.14       131.38
 ===== ============================ ========== ==========================
 
-Seven rows reach 128 cycles a block, but with 7-bit codes back to back the
-parse still waits for rows while the reader is held at its limit. More than
-eight rows help only escape runs.
+Seven rows reach 128 cycles a block with the row waits of eight, which are
+those of the first block. Each row beyond seven gains escape runs about a
+cycle a block, and the reader keeps eight.
 
 13 Size
 =======

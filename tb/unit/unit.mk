@@ -21,3 +21,27 @@ unit:
 	  grep -qx 'BENCH PASS' $(UNIT_DIR)/$$run.log || { tail -n 5 $(UNIT_DIR)/$$run.log; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Cycle model against the RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: model_compare model_compare_bad
+
+# The workload run with a probe bound into the top, whose first fab_rd beats
+# must fall in the cycle model's cycles
+model_compare:
+	mkdir -p $(UNIT_DIR)
+	$(SIM) $(SIM_FLAGS) --top $(BENCH_TOP) --seed 1 -v $(CELL_MODELS) $(RTL) $(BENCH_FILES) \
+	  $(wildcard tb/cells/*.sv) tb/unit/first_beat_probe.sv +test=workload > $(UNIT_DIR)/first_beats.log 2>&1
+	grep -qx 'BENCH PASS' $(UNIT_DIR)/first_beats.log || { tail -n 5 $(UNIT_DIR)/first_beats.log; exit 1; }
+	python3 model/compare_first_beats.py $(UNIT_DIR)/first_beats.log > $(UNIT_DIR)/first_beats.rpt
+	tail -n 1 $(UNIT_DIR)/first_beats.rpt
+
+# One first beat a cycle late must fail the comparison
+model_compare_bad: model_compare
+	awk '/^PROBE fab_rd_first/ && !moved { $$3 = $$3 + 1; moved = 1 } { print }' \
+	  $(UNIT_DIR)/first_beats.log > $(UNIT_DIR)/first_beats_bad.log
+	! python3 model/compare_first_beats.py $(UNIT_DIR)/first_beats_bad.log > $(UNIT_DIR)/first_beats_bad.rpt
+	grep -q 'COMPARE FAIL: 1 of' $(UNIT_DIR)/first_beats_bad.rpt
+	echo "model_compare_bad: the comparison failed as intended"
