@@ -288,9 +288,13 @@ set fast_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
 # on every placement, and on some the builder drove each small clock gate's
 # registers through its own buffers, with 2,100 to 2,400 buffers against
 # 600 to 800. The port registers are held to 34 ps at sign-off on their own.
+# The builder aims its slew at the slow corner, and sign-off's bar of 60 ps
+# is at the typical one. An aim of 60 ps made some placements size most
+# clock gates up to the DC cells and buffer their leaves (1,293 buffers
+# against 797 at 70 ps, whose registers read 39 ps at TT before routing).
 set clock_buffer    BUFx12_ASAP7_75t_L
 set clock_max_skew  45
-set clock_max_slew  60
+set clock_max_slew  70
 
 # Hold after the tree is repaired with estimated wires. In run 8 the fast
 # corner's worst hold fell by 1.2 ps from the estimate to extraction.
