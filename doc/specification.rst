@@ -984,6 +984,17 @@ counts that reach the refill from its ports, so it is not proved either. The
 evidence is the bench, which passes on the changed RTL, and the proof of the
 layout netlist against it (make equiv).
 
+Two faults were mended in commit a2ea533 ("RTL: the escape total counts c(63)
+once, and the read parse takes a coded block's first step in the cycle that
+shows its first row"). The code builder added bin 63 to the escape total a
+second time whenever c(63) was 1 to 7, so L(63) and the size register broke
+rules 3 and 4 of section 2.3 (a block of three escapes and eleven moved values
+sent L(63) = 7 against 8). The parse started each queued coded block two steps
+behind the decoder, and where the first steps take more than eight words a
+block came 129 cycles after the one before. The unit runs of ``make unit``
+fail on the RTL before the change and pass after it, in both steppings, and
+the layout was built again from the changed RTL.
+
 15 Stepping A1
 ==============
 

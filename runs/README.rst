@@ -387,3 +387,33 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router
      - 106 rerouted nets (goal at most 108), 14 and 30 spare gates, 0 layers below V1 changed
      - make_signoff_run33.rst
+   * - 35
+     - layout of the mended RTL (commit bc9c533) to GDS with the A1 edit; own power check failed on the clock network (1,293 clock buffers)
+     - routed, handoff, check_power
+     - +13.7 (routed ECO, extracted); +8.9 after recovery
+     - 0
+     - +25.6 SS, +7.8 FF (flow)
+     - 0 at the end of global route
+     - 0 router
+     - 82.18 mW at full load (limit 74.7), 107 A1 nets to route, 47 spare cells
+     - rtl_mend.rst
+   * - 36
+     - trial clock trees on run 35's placement at slew aims of 60, 70 and 75 ps, with the typical-corner slew at the register clock pins
+     - cts_trial
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 1,293, 797 and 723 clock buffers; 32.2, 39.3 and 42.5 ps at TT
+     - rtl_mend.rst
+   * - 37
+     - flow from run 35's placement at slew aims of 70 and 75 ps, to GDS
+     - routed, check_power
+     - +14.1 and +14.1 (routed ECO, extracted)
+     - 0
+     - +23.8 and +23.0 SS, +7.6 and +7.3 FF (flow)
+     - 0 at the end of global route
+     - 0 router
+     - 73.86 and 73.67 mW at full load
+     - rtl_mend.rst
