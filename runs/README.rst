@@ -417,3 +417,13 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router
      - 73.86 and 73.67 mW at full load
      - rtl_mend.rst
+   * - 38
+     - make signoff with the release bars from a clean clone of commit 48a8813: A0 and A1 to GDS, own checks, unit runs, both proofs, whole sign-off runs; A0 SIGNOFF PASS (29 groups); A1 sign-off not ended when recorded (23 groups passed, frozen and slack among them; clocks, routing, goals and record running)
+     - make signoff SIGNOFF_FLAGS=--release
+     - +8.5 (sign-off, SS, A0); A1 slack group passed, not read
+     - 0
+     - +24.7 SS, +7.2 FF (sign-off, A0); A1 not read
+     - 0 at the end of global route
+     - 0 router, 0 deck
+     - 73.86 mW at full load, 44.80 mW in sign-off's power, cell area 21,295, 107 A1 nets
+     - rtl_mend.rst

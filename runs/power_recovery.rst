@@ -451,108 +451,107 @@ the ECO's margin, and the synchronizer stages keep their flops.
 5 Result
 ========
 
-Release 1.1 is the layout of run 32 (commit e43b9cd), which run 33, ``make
-signoff SIGNOFF_FLAGS=--release`` from a clean clone, rebuilt byte for byte
-(Run 33: make signoff of release 1.1). It holds the RTL enables with the
-four-state fix and the stream reader's defined count, the placement weight,
-the tree's skew bound of 45 ps, the routed ECO with its hold buffer
-take-back, and the threshold recovery with its floors, kept cells and
+Release 1.1 is the layout of commit 48a8813, which run 38, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone, built (Runs 35 to 38: escape
+total and read parse start). It holds the RTL enables with the four-state
+fix, the stream reader's defined count and the mends of the escape total and
+the read parse start, the placement weight, the tree's skew bound of 45 ps
+with a slew aim of 70 ps at the slow corner, the routed ECO with its hold
+buffer take-back, and the threshold recovery with its floors, kept cells and
 take-back by shortfall. The figures below come from ``make check_power``,
 the own checks and the flow's reports, beside those of release 1.0 and of
-run 30, the layout that main held before.
+run 33, the release run of the layout before the mends (commit e43b9cd).
 
 =================================== ================ ================ ================
-Figure                              Release 1.0      Run 30           Release 1.1
-                                                                      (run 33)
+Figure                              Release 1.0      Run 33           Release 1.1
+                                                                      (run 38)
 =================================== ================ ================ ================
-standard cells, full load, SS       82.98 mW         73.72 mW         73.79 mW
-  sequential                        26.93 mW         22.39 mW         22.33 mW
-  combinational                     35.22 mW         33.55 mW         33.94 mW
-  clock network                     20.83 mW         17.78 mW         17.52 mW
-leakage, full load, SS              2.48 mW          1.47 mW          1.35 mW
-idle                                6.38 mW (7.69%)  5.19 mW (7.04%)  5.13 mW (6.95%)
-clk buffers and clock gates         806 and 2,117    700 and 2,220    642 and 2,220
-clk latency, SS, min / mean / max   53.9 / 434.2 /   65.4 / 427.0 /   56.2 / 411.0 /
-                                    457.8 ps         461.4 ps         443.2 ps
-skew over registers, SS             38.9 ps          56.0 ps          51.1 ps
-port registers from the mean, SS    -23.3 to 15.9 ps -18.1 to 22.8 ps -13.3 to 22.6 ps
-hold cells                          5,486            4,573            4,800
-SLVT share                          15.85%           9.01%            7.99%
-cells by threshold, L / R / SL      59,536 / 45,886  34,510 / 79,850  34,761 / 81,338
-                                    / 19,858         / 11,320         / 10,075
-spare cells                         2.58%            2.57%            2.58%
-utilization placed                  62.5%            62.8%            62.8%
-setup, SS, flow's extraction        +9.3 ps          +6.8 ps          +9.0 ps
-hold, FF, flow's extraction         +8.1 ps          +7.1 ps          +6.6 ps
-=================================== ================ ================ ================
-
-The sign-off command's whole runs: release 1.0's (run 16), run 30's
-(``--record``, commit c0f37b1) and release 1.1's A0 run within run 33
-(``--release``), which gave SIGNOFF PASS with 29 groups, its figures
-compared with runs/signoff.csv.
-
-=================================== ================ ================ ================
-Figure                              Release 1.0      Run 30           Release 1.1
-                                                                      (run 33)
-=================================== ================ ================ ================
-power_mw                            299.17 mW        293.93 mW        293.80 mW
-macro_power_mw                      249.02 mW        249.03 mW        249.05 mW
-standard cells (goal at most 45.1)  50.15 mW         44.90 mW         44.75 mW
-  clock / combinational /           13.89 / 19.93 /  12.27 / 18.87 /  12.09 / 18.98 /
-  sequential                        16.33 mW         13.76 mW         13.69 mW
-setup, func, SS                     +20.6 ps         +6.5 ps          +9.3 ps
-hold, func, SS and FF               +25.5, +7.6 ps   +22.6, +6.9 ps   +22.1, +6.6 ps
-hold, shift, FF                     not read         +6.6 ps          +6.6 ps
-setup, shift, SS                    +512.8 ps        +485.2 ps        +496.9 ps
-port registers from the mean        23.8 ps          22.1 ps          18.2 ps
-clock slew at registers, TT         44.5 ps          40.8 ps          44.9 ps
-clock_latency_ns, clock_skew_ns     0.391, 0.049     0.392, 0.057     0.373, 0.063
-static drop, VDD and VSS            2.29%, 2.66%     2.27%, 2.65%     2.27%, 2.65%
-cell area                           21,449 um2       21,478 um2       21,420 um2
+standard cells, full load, SS       82.98 mW         73.79 mW         73.86 mW
+  sequential                        26.93 mW         22.33 mW         22.33 mW
+  combinational                     35.22 mW         33.94 mW         33.26 mW
+  clock network                     20.83 mW         17.52 mW         18.27 mW
+leakage, full load, SS              2.48 mW          1.35 mW          1.26 mW
+idle                                6.38 mW (7.69%)  5.13 mW (6.95%)  4.72 mW (6.39%)
+clk buffers and clock gates         806 and 2,117    642 and 2,220    756 and 2,220
+clk latency, SS, min / mean / max   53.9 / 434.2 /   56.2 / 411.0 /   29.4 / 411.3 /
+                                    457.8 ps         443.2 ps         437.5 ps
+skew over registers, SS             38.9 ps          51.1 ps          40.4 ps
+port registers from the mean, SS    -23.3 to 15.9 ps -13.3 to 22.6 ps -15.8 to 14.3 ps
+hold cells                          5,486            4,800            4,301
+SLVT share                          15.85%           7.99%            7.41%
+cells by threshold, L / R / SL      59,536 / 45,886  34,761 / 81,338  32,606 / 82,756
+                                    / 19,858         / 10,075         / 9,237
+spare cells                         2.58%            2.58%            2.59%
+utilization placed                  62.5%            62.8%            62.5%
+setup, SS, flow's extraction        +9.3 ps          +9.0 ps          +9.0 ps
+hold, FF, flow's extraction         +8.1 ps          +6.6 ps          +7.4 ps
 =================================== ================ ================ ================
 
-The A0 run's group lines in run 33::
+The sign-off command's whole runs: release 1.0's (run 16), the A0 run
+within run 33 and release 1.1's A0 run within run 38 (``--release``), which
+gave SIGNOFF PASS with 29 groups, its figures compared with
+runs/signoff.csv.
 
-   PASS  lock, size, placement, structure, bench, design, grid, coverage,
-         equiv, macros, lvs, power, crossings, electrical, parasitics,
-         slack, corners, gatesim, rtl, drc, ir, mutants, exceptions, clocks,
-         constrained, sdc, routing, goals, record
+=================================== ================ ================ ================
+Figure                              Release 1.0      Run 33           Release 1.1
+                                                                      (run 38)
+=================================== ================ ================ ================
+power_mw                            299.17 mW        293.80 mW        293.83 mW
+macro_power_mw                      249.02 mW        249.05 mW        249.03 mW
+standard cells (goal at most 45.1)  50.15 mW         44.75 mW         44.80 mW
+  clock / combinational /           13.89 / 19.93 /  12.09 / 18.98 /  12.51 / 18.59 /
+  sequential                        16.33 mW         13.69 mW         13.70 mW
+setup, func, SS                     +20.6 ps         +9.3 ps          +8.5 ps
+hold, func, SS and FF               +25.5, +7.6 ps   +22.1, +6.6 ps   +24.7, +7.2 ps
+hold, shift, FF                     not read         +6.6 ps          +7.2 ps
+setup, shift, SS                    +512.8 ps        +496.9 ps        +488.6 ps
+port registers from the mean        23.8 ps          18.2 ps          16.5 ps
+clock slew at registers, TT         44.5 ps          44.9 ps          47.8 ps
+clock_latency_ns, clock_skew_ns     0.391, 0.049     0.373, 0.063     0.384, 0.048
+static drop, VDD and VSS            2.29%, 2.66%     2.27%, 2.65%     2.28%, 2.65%
+cell area                           21,449 um2       21,420 um2       21,295 um2
+=================================== ================ ================ ================
+
+The A0 run's group lines in run 38::
+
+   PASS  lock, size, structure, bench, design, coverage, crossings, equiv,
+         grid, lvs, placement, power, electrical, parasitics, slack,
+         corners, rtl, macros, ir, gatesim, drc, mutants, exceptions, sdc,
+         constrained, clocks, routing, goals, record
    N/A   frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS milos_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The worst setup path at SS is u_rd.u_reader.r_head to
-u_rd.u_refill.stage_window[10][1] (+9.3 ps), and the worst hold at FF is
-u_wr.u_output.queue_data[0][2] to u_wr.u_output.mc_wr_tdata[38] (+6.6 ps,
-func and shift). The mutant check passed with survivors 22, 92, 93 and 99.
-The final netlist is proved equal to the RTL (``make equiv``), the four-state
-run of it passes on all three seeds, and the own checks pass.
+The worst setup path at SS is u_wr.g_lane[10].u_lane.word[23] to
+u_wr.u_fifo.g_row[13].g_bank[5].word[23] (+8.5 ps), and the worst hold at
+FF is u_control.u_status_source.wr_coded_count[14] to the scan input of
+held_wr_raw[13] (+7.2 ps, func and shift). The mutant check caught 29 of 30
+and 17 of 20. The final netlist is proved equal to the RTL (``make equiv``),
+the four-state run of it passes on all three seeds, and the own checks pass.
 
-Against the targets of release 1.1: standard cells at full load 73.79 mW
-against at most 74.7 mW (11.1% below 82.98 mW); the sign-off goal 44.75 mW
-against at most 45.1 mW; leakage 1.35 mW, 45.6% below 2.48 mW (target at
-least 30%); idle 5.13 mW against 1.0's 6.38 mW; every target of the
-specification within its limit in the A0 run above; the abstract equal to
-1.0's (section 3.12); and A1 replayed with its hold at FF at +6.1 ps (target at least +2 ps),
-but its whole run in run 33 failed the goal of at most 108 rerouted nets
-with 109, so release 1.1 is not signed off.
+Against the targets of release 1.1: standard cells at full load 73.86 mW
+against at most 74.7 mW (11.0% below 82.98 mW); the sign-off goal 44.80 mW
+against at most 45.1 mW; leakage 1.26 mW, 49.2% below 2.48 mW (target at
+least 30%); idle 4.72 mW against 1.0's 6.38 mW; every target of the
+specification within its limit in the A0 run above; and flow/pins.tcl and
+the outline as in release 1.0. The abstract of this build was not compared
+with release 1.0's; section 3.12 compared that of commit e43b9cd, which has
+the same pins and outline. A1's whole run within run 38 had
+not ended when this was written, so release 1.1 is not signed off.
 
 6 Open
 ======
 
-Release 1.1 is not signed off, and these items stand.
-
-- A1 in run 33 failed the goal of at most 108 rerouted nets with 109. The
-  edit now takes spares from fewer squares and reroutes 106 nets on the same
-  layout (commit b5386bd); the release run on main is not made.
+These items stand for release 1.1.
 
 - The size of the clock tree still follows the placement: at the skew bound
   of 45 ps the four placements of section 3.9 gave 707 to 915 buffers, run
-  30 700 and run 32 642, and
-  the power targets are met with 0.91 mW at full load and 0.35 mW in the
-  sign-off command's power to spare in release 1.1.
+  32 642, and the placement of the mended RTL 1,293 at a slew aim of 60 ps
+  and 797 at 70 ps (Runs 35 to 38: escape total and read parse start). The
+  power targets are met with 0.84 mW at full load and 0.30 mW in the sign-off
+  command's power to spare in release 1.1.
 - The flow's extraction reads setup up to 5.5 ps better than sign-off's, which
   the recovery's 6 ps reserve covers only as far as run 28 showed. A0's setup
-  at sign-off (+9.3 ps) is far below release 1.0's +20.6 ps, because the
+  at sign-off (+8.5 ps) is far below release 1.0's +20.6 ps, because the
   recovery spends the slack down to its floors.
 - The share of 0.2 that the take-back by shortfall assumes for a cell's delay
   gain from the next higher threshold is a figure of judgement, not read from

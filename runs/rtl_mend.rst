@@ -139,3 +139,77 @@ release 1.1 before the faults were known, was stopped during its A0 sign-off
 run, because release 1.1 without the mends would not be handed over. A
 second one, of commit bc9c533, was stopped in its flow once run 35 had shown
 that its check_power would fail.
+
+6 Release run (run 38)
+======================
+
+Run 38 is one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 48a8813 with an empty HOME and only the system's PATH, started at
+22:15:49. Its final DEF equals that of the 70 ps flow of run 37 byte for
+byte (MD5 e4fa10a2...). The A1 edit took 14 and 30 spare gates and three
+spare flops and routed 107 nets. Every own check passed and each run on a
+faulty input failed as intended, as did ``make unit`` and ``make
+model_compare_bad``.
+
+.. code-block:: text
+
+   PASS  slvt_share  7.41 % SLVT, limit 25 %
+   PASS  utilization          62.5 % of the core: cells 17043, macros 10968, halos 3080 um2 (target 62 %)
+   PASS  scan_chains          28208 scan flops, lengths 1737 ... 415, 0 faults
+   PASS  spare_share      2.59 % of the cell area, at least 2.0 %
+   PASS  squares          0 of 88 squares of logic lack a spare type
+   SCAN SHIFT PASS build/scan/run
+   FOURSTATE PASS build/fourstate_netlist/reset_both_3.log
+   PASS  full_load          standard cells at full load 73.857 mW (limit 74.7 mW)
+   PASS  leakage            standard-cell leakage at full load 1.263 mW (limit 1.737 mW)
+   PASS  idle_ratio         idle 4.720 mW / full load 73.857 mW = 6.39% (limits 15% and 6.384 mW)
+   COMPARE PASS: 118 read blocks, first fab_rd beat in the same cycle
+   equiv: build/flow/milos_ece_final.v equals the RTL
+
+The A0 sign-off run with the release bars ended at 01:04 with SIGNOFF PASS.
+
+.. code-block:: text
+
+   signoff run signoff/milos_ece.toml -j 8 --release --out build/signoff/milos_ece
+   PASS  power        4 of 4 items passed, 2402 s
+   PASS  slack        36 of 36 items passed, 2439 s
+   PASS  mutants      2 of 2 items passed, 3244 s
+   PASS  clocks       16 of 16 items passed, 7214 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF PASS milos_ece: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its goals read ``cell_power_mw 44.799 (at most 45.1)``, the clock slew at
+the register clock pins 47.842 ps at TT (at most 60), and setup +8.5 ps at
+SS. Coverage leaves two new lines of the parse uncovered
+(rtl/ece_dec_refill.sv, lines 315 and 316): a coded block whose stream ends
+in its first step, which no block of 76 beats or more can give.
+
+Stepping A1 then passed its patched bench and unit runs, the layer compare
+and its run on a moved cell, the spare-cell map and the proof of its netlist:
+
+.. code-block:: text
+
+   19 layers below V1 compared, 0 different
+   19 layers below V1 compared, 14 different
+   spare_map: 3822 spare cells, 47 used, 3685 free
+   equiv: build/a1_layout/milos_ece_final.v equals the RTL
+
+A1's whole sign-off run with the release bars started at 01:04. By 02:03 it
+had passed 23 groups, and at 03:06, when these records were written, its
+clocks, routing, goals and record groups were still running, as A0's clock
+group had taken 120 minutes. Its verdict is not known here, and its slack,
+hold and goal figures were not read.
+
+.. code-block:: text
+
+   signoff run signoff/milos_ece_a1.toml -j 8 --release -D a0_dir=build/flow -D a1_layout=build/a1_layout --out build/signoff/milos_ece_a1
+   PASS  frozen       4 of 4 items passed, 788 s
+   PASS  mutants      2 of 2 items passed, 1104 s
+   PASS  slack        36 of 36 items passed, 2663 s
+   PASS  power        4 of 4 items passed, 2972 s
+   PASS  ir           2 of 2 items passed, 3522 s
+
+Release 1.1 is therefore not signed off. The next step is a release run
+that ends, which takes about five hours on this machine.
+
