@@ -118,11 +118,11 @@ Figure                              60 ps (35)   70 ps        75 ps
 clock buffers, clk and reg_clk      1,293        797          723
 hold cells after the tree           3,586        3,452        3,005
 setup after the routed ECO, SS      +13.7 ps     +14.1 ps     +14.1 ps
-setup after recovery, SS            +8.9 ps     not read     not read
-leakage at SS after recovery        1.410 mW     not read     not read
-full load, check_power              82.18 mW    73.86 mW     73.67 mW
-leakage, check_power                1.383 mW    1.263 mW     1.285 mW
-idle, check_power                   4.88 mW     4.72 mW      4.72 mW
+setup after recovery, SS            +8.9 ps      +9.0 ps      not read
+leakage at SS after recovery        1.410 mW     1.285 mW     not read
+full load, check_power              82.18 mW     73.86 mW     73.67 mW
+leakage, check_power                1.383 mW     1.263 mW     1.285 mW
+idle, check_power                   4.88 mW      4.72 mW      4.72 mW
 =================================== ============ ============ ============
 
 The flow now aims the tree at 70 ps (commit 48a8813), which gives most of
