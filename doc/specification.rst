@@ -942,7 +942,8 @@ it paired flag p with flag 27 - p and found 4,124 next states different in the
 emitter and its FIFO. Synthesis gives the same netlist byte for byte before and
 after the change, and the check now pairs every register.
 
-Run 11 (runs/README.rst) is the layout of the RTL with these four changes.
+Run 11 of the table of runs (Milos-ECE runs, section 1) is the layout of the
+RTL with these four changes.
 
 For release 1.1, four register groups of the write path got enables of
 their own, in commit 95982e5 ("Write path: the histogram counters and column
@@ -984,16 +985,15 @@ counts that reach the refill from its ports, so it is not proved either. The
 evidence is the bench, which passes on the changed RTL, and the proof of the
 layout netlist against it (make equiv).
 
-Two faults were mended in commit a2ea533 ("RTL: the escape total counts c(63)
-once, and the read parse takes a coded block's first step in the cycle that
-shows its first row"). The code builder added bin 63 to the escape total a
-second time whenever c(63) was 1 to 7, so L(63) and the size register broke
-rules 3 and 4 of section 2.3 (a block of three escapes and eleven moved values
-sent L(63) = 7 against 8). The parse started each queued coded block two steps
-behind the decoder, and where the first steps take more than eight words a
-block came 129 cycles after the one before. The unit runs of ``make unit``
-fail on the RTL before the change and pass after it, in both steppings, and
-the layout was built again from the changed RTL.
+The code builder's escape total and the stream parse's start changed in
+commit a2ea533 ("RTL: the escape total counts c(63) once, and the read parse
+takes a coded block's first step in the cycle that shows its first row"), so
+that L(63) and the size register follow rules 3 and 4 of section 2.3 and
+queued coded blocks follow the rate of section 12.2. The escape total counts
+bin 63 once, and the parse takes step 0 of a queued coded block in the cycle
+that shows its first row. The unit runs of ``make unit`` hold both rules in
+both steppings, and the run record "Runs 35 to 38: escape total and read
+parse start" gives the cause and the runs.
 
 15 Stepping A1
 ==============
