@@ -427,3 +427,23 @@ the make target given. Slack is at SS with the constraints' 5% derates and
      - 0 router, 0 deck
      - 73.86 mW at full load, 44.80 mW in sign-off's power, cell area 21,295, 107 A1 nets
      - rtl_mend.rst
+   * - 39
+     - make signoff with the release bars from a clean clone of commit 2f8d77d (release 1.1's design and flow files): A0 and A1 to GDS, own checks, unit runs, both proofs, whole sign-off runs; A0 SIGNOFF PASS (29 groups), A1 SIGNOFF PASS (30 groups), exit 0 after 284 minutes
+     - make signoff SIGNOFF_FLAGS=--release
+     - +8.5 (sign-off, SS, A0); +8.5 (sign-off, SS, A1)
+     - 0
+     - +24.7 SS, +7.2 FF (sign-off, A0); +24.8 SS, +6.4 FF (sign-off, A1)
+     - 0 at the end of global route
+     - 0 router, 0 deck
+     - 73.86 mW at full load, 44.80 mW in sign-off's power, cell area 21,295, 107 A1 nets
+     - make_signoff_run39.rst
+   * - 40
+     - views of release 1.0 (commit f83a870) rebuilt from a clean clone, and its abstract compared with run 39's
+     - handoff_views; compare_lef.py
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - outline, 1,153 pins and their shapes equal
+     - make_signoff_run39.rst

@@ -533,10 +533,11 @@ against at most 74.7 mW (11.0% below 82.98 mW); the sign-off goal 44.80 mW
 against at most 45.1 mW; leakage 1.26 mW, 49.2% below 2.48 mW (target at
 least 30%); idle 4.72 mW against 1.0's 6.38 mW; every target of the
 specification within its limit in the A0 run above; and flow/pins.tcl and
-the outline as in release 1.0. The abstract of this build was not compared
-with release 1.0's; section 3.12 compared that of commit e43b9cd, which has
-the same pins and outline. A1's whole run within run 38 had
-not ended when this was written, so release 1.1 is not signed off.
+the outline as in release 1.0. Run 39 rebuilt the same layout byte for
+byte from a clean clone and gave SIGNOFF PASS on A0 and A1 with the release
+bars, with the same A0 figures, and its abstract equals that of release 1.0
+rebuilt from its commit (run 40; Runs 39 and 40: release 1.1 from a clean
+clone).
 
 6 Open
 ======

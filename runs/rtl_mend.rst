@@ -210,6 +210,8 @@ hold and goal figures were not read.
    PASS  power        4 of 4 items passed, 2972 s
    PASS  ir           2 of 2 items passed, 3522 s
 
-Release 1.1 is therefore not signed off. The next step is a release run
-that ends, which takes about five hours on this machine.
+Run 38 therefore did not sign off release 1.1. Run 39, the same make
+signoff from a clean clone of the records' commit, ran to its end and gave
+SIGNOFF PASS on both steppings (Runs 39 and 40: release 1.1 from a clean
+clone).
 
