@@ -129,8 +129,47 @@ with the simulation time limit and the A1 edit's spare choice), with an
 empty HOME and alone on the machine, passed in 36:34 with exit 0; its
 routing check took 1,578 s.
 
-6 Open
+6 Release 1.1
+=============
+
+The CI run of the landing of commit 2f8d77d (release 1.1's files) passed in
+3,070 s (51:10). A run of .ci/run on a clean clone of commit fcbc352, which
+has the same design and flow files, with an empty HOME and alone on the
+machine, passed in 3,188 s (53:08) with exit 0 and built the same final DEF
+as run 39 (MD5 e4fa10a2...). The times of its files show where it went.
+
+======================================== ==========
+Step                                     Ends at
+======================================== ==========
+start                                    08:47:42
+synthesis                                08:48:38
+detailed placement                       08:49:37
+function checks (ci_function)            08:56:34
+final DEF                                08:57:51
+layout checks start (ci_layout)          08:58:24
+routing check, first tile                09:02:29
+macro check (1,664 s)                    09:26:08
+routing check, first tile's quarters     09:27:42 to 09:32:19
+routing check, second tile and quarters  09:33:52 to 09:40:40
+end                                      09:40:50
+======================================== ==========
+
+The routing check (2,540 s, against 1,578 s on commit 78f0331) binds the
+run. The script of its first tile's first quarter was written at 09:02:32,
+and the command that runs it started at 09:26:12, four seconds after the
+macro check ended. Each quarter and tile then took about 1.5 minutes, one
+after another. The quarter therefore waited 23:40, and started only when
+the macro check ended, which points to the four job slots of ``signoff run
+--only routing,macros,grid,slack -j 4`` as the cause. How the command
+shares its slots between groups was not read. Estimated from these times,
+the routing check would have ended near 09:17 without the wait, and the
+macro check would then have bound the run at about 39 minutes. No run with
+more job slots for the layout checks was made.
+
+7 Open
 ======
 
-CI takes 30 to 33 minutes with three first-phase jobs, bound by the routing
-check's serial tiles, against the aim of 30 minutes.
+CI took 30 to 33 minutes with three first-phase jobs on the flow of run 25,
+and 51 to 53 minutes on release 1.1, against the aim of 30 minutes. It is
+bound by the routing check, whose quarters run one at a time and, in the run
+of section 6, waited 23:40 for a job slot.
