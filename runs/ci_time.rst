@@ -166,10 +166,20 @@ the routing check would have ended near 09:17 without the wait, and the
 macro check would then have bound the run at about 39 minutes. No run with
 more job slots for the layout checks was made.
 
+A third run, on a clean clone of commit 7d27fcd (the same design and flow
+files) alone on the machine with an empty HOME, passed in 2,159 s (35:59)
+with exit 0. Its layout checks started 8:17 into the run, against 10:42 in
+the run above. The macro check took 559 s and the slack check 1,102 s, and
+the routing check (1,655 s) again ended the run. Its first tile's second
+quarter was written at 10:47:07, 16 minutes after the first quarter and
+about when the slack check ended, so a quarter again waited for a job slot,
+this time behind the slack check. Why the macro check took 1,664 s in one
+run and 559 s in the other was not found.
+
 7 Open
 ======
 
 CI took 30 to 33 minutes with three first-phase jobs on the flow of run 25,
-and 51 to 53 minutes on release 1.1, against the aim of 30 minutes. It is
-bound by the routing check, whose quarters run one at a time and, in the run
-of section 6, waited 23:40 for a job slot.
+and 36 to 53 minutes on release 1.1, against the aim of 30 minutes. It is
+bound by the routing check, whose quarters run one at a time and, in the
+runs of section 6, waited for a job slot (23:40 in the slowest).
